@@ -255,8 +255,9 @@ time it changes, first from InitFC and then from each UpdateFC that changes it.
 3.5 Transaction layer, receive
 ------------------------------
 
-The receive stream carries good TLPs out of the block, one port's TLP at a
-time, TLP-aligned.
+The receive stream carries good TLPs out of the block, packed at DW
+boundaries. A beat can hold the end of one TLP and the starts of up to two
+more, and TLPs of different ports can share a beat.
 
 .. list-table::
    :header-rows: 1
@@ -277,32 +278,72 @@ time, TLP-aligned.
    * - ``tl_rx_port``
      - out
      - 3
-     - Port of the beat.
+     - Port of the TLP that holds DW 0 of the beat.
    * - ``tl_rx_sop``
      - out
      - 1
-     - First beat of a TLP (header DW0 in beat DW0).
+     - The beat holds at least one TLP start (OR of ``tl_rx_start``).
    * - ``tl_rx_eop``
      - out
      - 1
-     - Last beat of a TLP.
+     - The beat holds at least one TLP end (OR of ``tl_rx_end``).
    * - ``tl_rx_last_dw``
      - out
      - 3
-     - Index of the last valid DW of the eop beat.
+     - Index of the last valid DW of the beat.
+   * - ``tl_rx_start``
+     - out
+     - 8
+     - Bit k is set when DW k holds a TLP's header DW0. At most two bits are
+       set.
+   * - ``tl_rx_end``
+     - out
+     - 8
+     - Bit k is set when DW k holds a TLP's last DW. At most two bits are set.
+   * - ``tl_rx_start_port``
+     - out
+     - 6
+     - Port of the beat's first start in bits 2 to 0, and of its second start
+       in bits 5 to 3. A field without its start is 0.
    * - ``tl_rx_data``
      - out
      - 256
      - Beat data, laid out as on the transmit stream.
 
-TLPs of one port leave in the order in which they were received. TLPs of
-different ports are interleaved at TLP boundaries in round-robin order.
-``tl_rx_ready`` may be low for at most 32 consecutive cycles, and it applies to
-every port. The sustained receive rate is one beat a cycle. Because every TLP
-starts a new beat, a stream of TLPs whose length leaves a short last beat needs
-more egress beats than link beats. Under such traffic the hold buffer can fill
-and TLPs are then discarded unacknowledged and replayed by the partner. This is
-a known limit of the present interface.
+Every DW of a beat belongs to exactly one TLP. DWs 0 to ``tl_rx_last_dw``
+are valid and the rest of the beat is 0. A TLP that is open at the end of a
+beat continues in DW 0 of the next beat, so DWs ahead of the first start
+belong to the port given by ``tl_rx_port``. DWs from the first start up to the
+second belong to the port in ``tl_rx_start_port`` bits 2 to 0, and DWs from
+the second start on to the port in bits 5 to 3. A beat whose last valid DW is
+not DW 7 always ends on a TLP end, so a TLP once started is never split by
+another TLP or by a short beat.
+
+The block closes a beat when it holds eight DWs or its second TLP end, and
+defers a third start to DW 0 of the next beat. A beat therefore either ends
+two TLPs or carries eight DWs. Every TLP has at least 3 DWs and takes 2 DWs
+more on the link (STP token and LCRC), so the link delivers at most 1.6 TLPs
+and fewer than eight TLP DWs a beat, and the stream stays ahead of it.
+
+TLPs of one port leave in the order in which they were received. Ports are
+served in round-robin order at TLP boundaries. After a TLP of port p ends,
+the next TLP is taken from the first port after p, in the order p + 1 to
+p + 7 modulo 8, that has a good TLP ready. Discarded and nullified TLPs never
+reach the stream.
+
+The transaction layer may hold ``tl_rx_ready`` low, for every port at once,
+for at most 32 cycles in any window of 700 consecutive cycles. The window
+follows from the largest payload. At x8 a run of back-to-back 256-byte writes
+(68 DWs each, 70 DWs on the link) delivers about 7.63 TLP DWs a cycle after
+the physical layer's 1.8% of gaps, so a 32-cycle stall leaves about 244 DWs
+behind. The stream gains 0.37 DW a cycle on such traffic and drains that
+backlog in about 660 cycles. The hold buffer covers the LCRC verdict window
+and one stall of that length. Traffic within this bound never fills the hold
+buffer.
+
+A beat transfers in a cycle in which ``tl_rx_valid`` and ``tl_rx_ready`` are
+both high. While ``tl_rx_valid`` is high and the beat has not transferred, the
+block holds every ``tl_rx_`` output steady.
 
 3.6 Receive credits
 -------------------
@@ -453,8 +494,9 @@ synchronized into ``core_clk`` and into each ``rxclk_n``, and into ``hclk``
 for the AHB slave. While it is asserted:
 
 * ``tl_tx_ready``, ``tl_rx_valid`` and ``tl_tx_fc_valid`` are low, and
-  ``tl_rx_port``, ``tl_rx_sop`` and ``tl_rx_eop`` are 0 until the first
-  received beat;
+  ``tl_rx_port``, ``tl_rx_sop``, ``tl_rx_eop``, ``tl_rx_start``,
+  ``tl_rx_end`` and ``tl_rx_start_port`` are 0 until the first received
+  beat;
 * every lane sends zeros and every ``txclk_n`` is stopped;
 * the AHB slave answers every access at once with a two-cycle ERROR response
   and drops any request it had pending.
