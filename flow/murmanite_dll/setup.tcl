@@ -9,7 +9,8 @@ source $::env(FLOW_DIR)/common/report.tcl
 set design        murmanite_dll
 set level_corner  ss
 set level_libs    [list $::env(PARTITION_LIB)]
-set_thread_count  8
+# Results repeat only at a fixed thread count, so a run states its own.
+set_thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
