@@ -615,3 +615,76 @@ transmit block scheduler indexed a lane's ordered-set type with
 x1 ports. The synthesized top happened to resolve that index as the RTL
 simulator does, but another synthesis need not. Commit ``3481585`` drops the
 size cast.
+
+12 Changes after RTL freeze
+===========================
+
+The changes below follow from review case R2-2, from the top's whole
+sign-off run (R19) and from the first synthesis. Each RTL change names its
+reason in its commit. They were reviewed as the plan was, by a pass that
+had only the requirements and this section, and the faults found are in the
+review findings document as PF-1 to PF-5, with their fixes given here.
+
+12.1 Receive stream packed at DW boundaries
+-------------------------------------------
+
+A TLP-aligned receive stream needs more beats than the link for every TLP
+whose length leaves a short last beat. A 3-DW header with 8 DW of data takes
+13 DW on the link but two beats on ``tl_rx_``, and a 256-byte write (68 DW)
+takes 70 DW on the link but nine beats. The hold buffer then fills under
+legal traffic, and good TLPs are discarded and replayed. Packing only the
+TLPs of one port is not enough with eight x1 ports, because each port would
+first have to build up a backlog of two or more TLPs, and eight backlogs of
+256-byte TLPs exceed the 128 rows of the hold buffer.
+
+The stream is therefore packed at DW boundaries, with up to two TLP starts
+and two TLP ends a beat, each start with its own port tag (interface
+specification, section 3.5). A beat either ends two TLPs or carries eight
+DWs. Every TLP has at least 3 DWs and takes 2 DWs more on the link, so the
+link delivers at most 1.6 TLPs and fewer than eight TLP DWs a beat, and the
+stream stays ahead of it.
+
+The hold buffer also freed its rows too late. Rows were freed in write
+order, so with eight x1 ports a row of the last port served stayed held
+while the other seven drained, and a TLP's rows were claimed at its STP for
+its whole length (PF-1). Eight x1 ports sending back-to-back 256-byte writes
+in step then need about 150 rows. A row is now taken from a free list when a
+port's beat arrives, the rows of a TLP are linked, and every row goes back to
+the list as soon as the TLPs that use it have left or been discarded, in any
+order. A row holds one beat of one port, so TLPs of different ports never
+share a row (PF-2). The same traffic then peaks near 85 rows, and near 115
+with a 32-cycle stall of ``tl_rx_ready``.
+
+Egress gains little on long TLPs (0.37 DW a cycle on back-to-back 256-byte
+writes at x8), so stalls are bounded in spacing as well as length: at most
+32 cycles of ``tl_rx_ready`` low in any 700 (PF-3). The workload run fails
+on any hold-buffer discard, NAK or replay, because its receive figure counts
+link beats and would not show a TLP that was discarded and sent again
+(PF-4).
+
+12.2 A top buffer at every lane port
+------------------------------------
+
+The top's 528 lane ports met the partition pins by abutment, so the top had
+no buffer of its own on them and their nets had no wire. The partitions now
+stand a few rows north of the south edge, on a strip of the top's own rows,
+and the top places one buffer per lane port in that strip, below the
+partition pin that it serves. The data and clock buffers of a lane use the
+same cell, and their wires to the port and to the pin are equal in length,
+so the receive window, the capture spread and the transmit skew keep their
+margins. Receive insertion counts from the die port, so the top stage and
+the partition's tree share the 200 ps of ``rxclk`` insertion (PF-5). The
+keep-out still reaches the die edge, and the strip takes rails and vias from
+the top's grid.
+
+12.3 Sizes and outline
+----------------------
+
+The top's own estimate of 20,000 cells is corrected to 140,000, the first
+synthesis of the frozen RTL, because every per-port context of eight ports
+and every registered 256-bit stage is held in flops (section 9). The top's
+cell setting is twice the corrected estimate. The partition keeps its
+estimate of 23,000 with ``RX_FIFO_DEPTH`` = 8. The outline derived at RTL
+freeze (section 7.5) is the goal at both levels within 2% either way: 96,822
+um2 for the die and 7,538 um2 for a partition, so the strip of section 12.2
+must fit inside the die's share.
