@@ -564,7 +564,7 @@ descriptor queues and 92 error counters) is held in flops. The largest units
 are the transmit framer (26,400 cells), the hold buffer's descriptor queues
 (16,100), the transmit LCRC (10,700), the registers (9,300), the receive LCRC
 (9,000) and egress (9,000). Nothing was padded and nothing was cut. The
-locked cell limit of the top is therefore missed and stands as an open item.
+top's estimate was corrected after RTL freeze (section 12.3).
 
 10 Verification and sign-off
 ============================
