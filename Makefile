@@ -33,6 +33,12 @@ RTL_murmanite_dll     := $(RTL_COMMON) $(RTL_LANE) $(RTL_OTHER)
 BLACKBOX_lane_pair    :=
 BLACKBOX_murmanite_dll := lane_pair
 
+# The top keeps its register names for the RTL comparison and so has a
+# synthesis script of its own. The partition's script and stamp stay as
+# they were signed off.
+SYNTH_SCRIPT_lane_pair     := $(FLOW_DIR)/synth/synth.tcl
+SYNTH_SCRIPT_murmanite_dll := $(FLOW_DIR)/murmanite_dll/synth.tcl
+
 # Stages through placement read only these; later stages list their own.
 FLOW_COMMON   := $(addprefix $(FLOW_DIR)/common/,platform.tcl session.tcl helpers.tcl report.tcl)
 
@@ -72,7 +78,7 @@ $(1)_ENV := FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD)/$(1) \
             PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
 
 $(BUILD)/$(1)/synth.stamp: FORCE
-	$$(call update_stamp,$(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/common/platform.tcl $(RTL_$(1)),$(BLACKBOX_$(1)))
+	$$(call update_stamp,$(SYNTH_SCRIPT_$(1)) $(FLOW_DIR)/common/platform.tcl $(RTL_$(1)),$(BLACKBOX_$(1)))
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.stamp $(FLOORPLAN_VIEWS_$(1))
 	$$(call update_stamp,$(FLOW_COMMON) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOORPLAN_VIEWS_$(1)) $(BUILD)/$(1)/synth.stamp)
@@ -87,7 +93,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)
 	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) \
 	RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOX_$(1))" \
-	$(YOSYS) -c $(FLOW_DIR)/synth/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	$(YOSYS) -c $(SYNTH_SCRIPT_$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp $(BUILD)/$(1)/synth.v
