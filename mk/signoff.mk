@@ -56,6 +56,29 @@ signoff:
 .PHONY: signoff signoff-lane_pair signoff-murmanite_dll
 
 # ----------------------------------------------------------------------------
+# RTL comparison of the synthesised top
+# ----------------------------------------------------------------------------
+
+# The comparison reads the final database, so the synthesised netlist is
+# linked unplaced into a build folder of its own and judged there, to keep
+# it apart from the top's layout.
+RTL_SYNTH_BUILD := $(BUILD)/rtl_synth
+RTL_SYNTH_ODB   := $(RTL_SYNTH_BUILD)/murmanite_dll/final.odb
+
+$(RTL_SYNTH_ODB): $(BUILD)/murmanite_dll/synth.v
+	@mkdir -p $(@D)
+	echo "source $(FLOW_DIR)/common/session.tcl; read_physical_views $(PARTITION_ROUTED_LEF); \
+	  read_verilog $<; link_design murmanite_dll; write_db $@" \
+	  | FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(@D) $(OPENROAD) > $(@D)/link.log 2>&1 \
+	  || { tail -20 $(@D)/link.log; exit 1; }
+
+rtl-murmanite_dll: $(RTL_SYNTH_ODB)
+	$(SIGNOFF) run signoff/murmanite_dll.toml --only rtl -j 4 -D build=$(RTL_SYNTH_BUILD) \
+	  -D partition_views=$(BUILD)/lane_pair --out $(BUILD)/rtl
+
+.PHONY: rtl-murmanite_dll
+
+# ----------------------------------------------------------------------------
 # Constraints before routing
 # ----------------------------------------------------------------------------
 
