@@ -590,6 +590,12 @@ transmit skew, the SLVT share, flat timing of the hierarchy, the scan shift
 and a four-state simulation, and produce the per-lane table for all eight
 lanes at both corners.
 
+The sign-off RTL comparison pairs netlist and RTL registers by name, so the
+top's synthesis reads arrays as registers rather than memories and names
+every flip-flop after the RTL register bit that it holds, with each entry
+of a one-bit array under its own index. The partition is synthesized
+without these steps, as it was signed off.
+
 11 RTL freeze
 =============
 
