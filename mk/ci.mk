@@ -55,5 +55,6 @@ ci-top: ci-top-synth
 	$(call ci_step,xsim-rtl,$(MAKE) --no-print-directory xsim-rtl)
 	$(call ci_step,xsim-selftest,$(MAKE) --no-print-directory xsim-selftest)
 	$(call ci_step,clock-selftest,$(MAKE) --no-print-directory clock-selftest)
+	$(call ci_step,synth-names-selftest,$(MAKE) --no-print-directory synth-names-selftest)
 
 .PHONY: ci ci-function-top ci-function-pair ci-partition-place ci-top-synth ci-early ci-partition ci-top

@@ -76,7 +76,23 @@ rtl-murmanite_dll: $(RTL_SYNTH_ODB)
 	$(SIGNOFF) run signoff/murmanite_dll.toml --only rtl -j 4 -D build=$(RTL_SYNTH_BUILD) \
 	  -D partition_views=$(BUILD)/lane_pair --out $(BUILD)/rtl
 
-.PHONY: rtl-murmanite_dll
+# A one-bit array whose entry 0 is not a register cannot be renamed entry
+# by entry, and the top's synthesis must stop on it.
+SYNTH_SELFTEST := $(CHECK_DIR)/synth_names
+
+synth-names-selftest:
+	@mkdir -p $(SYNTH_SELFTEST)
+	@FLOW_DIR=$(FLOW_DIR) DESIGN=synth_mixed_entries OUT_DIR=$(SYNTH_SELFTEST) \
+	  RTL_FILES=tests/cases/synth_mixed_entries.sv BLACKBOXES= \
+	  $(YOSYS) -c $(SYNTH_SCRIPT_murmanite_dll) > $(SYNTH_SELFTEST)/synth.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'do not form whole arrays' $(SYNTH_SELFTEST)/synth.log; then \
+	    echo "selftest: the partly registered array was caught"; \
+	  else \
+	    echo "selftest: the partly registered array was not caught"; exit 1; \
+	  fi
+
+.PHONY: rtl-murmanite_dll synth-names-selftest
 
 # ----------------------------------------------------------------------------
 # Constraints before routing
