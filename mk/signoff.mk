@@ -56,10 +56,10 @@ signoff:
 .PHONY: signoff signoff-lane_pair signoff-murmanite_dll
 
 # ----------------------------------------------------------------------------
-# RTL comparison of the synthesised top
+# RTL comparison of the synthesized top
 # ----------------------------------------------------------------------------
 
-# The comparison reads the final database, so the synthesised netlist is
+# The comparison reads the final database, so the synthesized netlist is
 # linked unplaced into a build folder of its own and judged there, to keep
 # it apart from the top's layout.
 RTL_SYNTH_BUILD := $(BUILD)/rtl_synth

@@ -81,7 +81,7 @@ opt_clean -purge
 splitnets
 
 # Bits are moved through a temporary name, because the renames swap names
-# in pairs. An entry that optimisation removed is left out.
+# in pairs. An entry that optimization removed is left out.
 set report [open $out_dir/reports/synth_entries.txt w]
 dict for {module moves} $entry_moves {
   yosys cd $module
