@@ -12,6 +12,41 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
+# Splits every row that meets a box (in database units) into the parts
+# west and east of it.
+proc cut_rows_around {box} {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set block [ord::get_db_block]
+  set crossing_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $box_y1 && [$row_box yMax] > $box_y0 \
+        && [$row_box xMin] < $box_x1 && [$row_box xMax] > $box_x0} {
+      lappend crossing_rows $row
+    }
+  }
+  foreach row $crossing_rows {
+    set row_box [$row getBBox]
+    set site    [$row getSite]
+    set pitch   [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set row_x0  [$row_box xMin]
+    set row_x1  [$row_box xMax]
+    set row_y   [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_x0 - $row_x0) / $pitch}]
+    set east_x     [expr {$row_x0 + (($box_x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($row_x1 - $east_x) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
@@ -31,7 +66,8 @@ report_cell_mix synth
 # Die and rows
 # ----------------------------------------------------------------------------
 
-# The core reaches the south edge because the partitions stand on it.
+# The core reaches the south edge, so that the strip under the partitions
+# holds rows.
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin 0 \
@@ -39,7 +75,7 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
-# Partitions on the south edge
+# Partitions on the strip
 # ----------------------------------------------------------------------------
 
 # u_pair0 and u_pair1 lie west of the keep-out, u_pair2 and u_pair3 east of
@@ -61,7 +97,7 @@ set pair2_x [snap $keepout_east $placement_grid]
 set pair3_x [snap [expr {$pair2_x + $partition_width + $channel_width}] $placement_grid]
 
 foreach inst $partitions x [list $pair0_x $pair1_x $pair2_x $pair3_x] {
-  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $strip_height] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -80,32 +116,16 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_dbu
 }
 
-# Rows through the keep-out are split around it, because the tap inserter
-# cuts rows around macros but not around blockages.
-lassign $keepout_dbu keepout_x0 keepout_y0 keepout_x1 keepout_y1
-set crossing_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $keepout_y1 && [$box yMax] > $keepout_y0 \
-      && [$box xMin] < $keepout_x0 && [$box xMax] > $keepout_x1} {
-    lappend crossing_rows $row
-  }
-}
-foreach row $crossing_rows {
-  set box    [$row getBBox]
-  set site   [$row getSite]
-  set pitch  [$site getWidth]
-  set name   [$row getName]
-  set orient [$row getOrient]
-  set row_x0 [$box xMin]
-  set row_x1 [$box xMax]
-  set row_y  [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($keepout_x0 - $row_x0) / $pitch}]
-  set east_x     [expr {$row_x0 + (($keepout_x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
-  set east_sites [expr {($row_x1 - $east_x) / $pitch}]
-  odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $pitch
-  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+# Rows are split around the keep-out, because the tap inserter cuts rows
+# around macros but not around blockages. Around the partitions they are
+# cut here with the macro halo on every side but the south, so that the
+# strip keeps its rows.
+cut_rows_around $keepout_dbu
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  cut_rows_around [list [expr {[$box xMin] - $halo_dbu}] [$box yMin] \
+                        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
 }
 
 # The lowest row is dropped. Its ground rail would lie on the die edge, where
@@ -185,7 +205,7 @@ foreach placement $placements {
 }
 
 # ----------------------------------------------------------------------------
-# Lane pins, abutting the partitions' own
+# Lane pins, each below its partition pin
 # ----------------------------------------------------------------------------
 
 suppress_message PPL 70
@@ -205,6 +225,81 @@ foreach inst $partitions {
     place_pin -pin_name $top_pin -layer [[$shape getTechLayer] getName] \
       -location [list $x 0] -pin_size [list $width $length] -force_to_die_boundary
   }
+}
+
+# ----------------------------------------------------------------------------
+# Lane buffers in the strip
+# ----------------------------------------------------------------------------
+
+# Every lane port gets one buffer between it and its partition pin, centred
+# under the pin in one row, so that the data and clock of a lane see the
+# same wire on either side. The buffers are fixed here and marked
+# dont_touch at placement, after the power grid has connected them.
+set lane_master [[ord::get_db] findMaster $lane_buffer]
+set lane_y      [ord::microns_to_dbu [expr {$lane_row * $row_height}]]
+set site_dbu    [ord::microns_to_dbu $site_width]
+set core_x0     [[$block getCoreArea] xMin]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $lane_y} {
+    set lane_orient [$row getOrient]
+  }
+}
+
+set lane_buffers 0
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  set lane_port 0
+  foreach pattern $lane_ports {
+    if {[string match $pattern $port_name]} {
+      set lane_port 1
+    }
+  }
+  if {!$lane_port} {
+    continue
+  }
+
+  set port_net [$bterm getNet]
+  set pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "lane_pair"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1 || [llength [$port_net getITerms]] != 1} {
+    error "lane port $port_name does not meet exactly one partition pin and nothing else"
+  }
+  set pin [lindex $pins 0]
+
+  set name      lane_buffer_[string map {[ _ ] {}} $port_name]
+  set buffer    [odb::dbInst_create $block $lane_master $name]
+  set inner_net [odb::dbNet_create $block ${name}_net]
+  $inner_net setSigType [$port_net getSigType]
+  $pin disconnect
+  $pin connect $inner_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  set pin_box [$pin getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set offset  [expr {round(($pin_x - [$lane_master getWidth] / 2.0 - $core_x0) / $site_dbu)}]
+  $buffer setOrient $lane_orient
+  $buffer setLocation [expr {$core_x0 + $offset * $site_dbu}] $lane_y
+  $buffer setPlacementStatus FIRM
+  incr lane_buffers
+}
+puts "lane buffers: $lane_buffers of $lane_buffer"
+
+# The global placer is kept out of the strip under the partitions, from
+# where a cell could reach the rest of the top only round them.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set strip [odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [$box yMin]]
+  $strip setSoft
 }
 
 # ----------------------------------------------------------------------------
@@ -234,7 +329,7 @@ place_pin_row $rx_pins north $centre $tl_east $tl_pin_layers
 
 # core_clk enters at the bottom of the top band, where its trunk runs east
 # along the lane-bus row.
-set band_y [expr {$partition_height + 1.0}]
+set band_y [expr {$strip_height + $partition_height + 1.0}]
 place_pin_row {core_clk core_rst_n} west $band_y [expr {$band_y + 2.0}] $west_pin_layers
 
 set ahb_pins [concat hclk hresetn hsel [bus_bits haddr 12] [bus_bits htrans 2] hwrite \
@@ -249,8 +344,18 @@ place_pin_row $scan_pins west $ahb_top [expr {$die_height - $core_margin}] $west
 # ----------------------------------------------------------------------------
 
 swap_to_scan_flops $flops_per_tie
+
+# The tap inserter cuts rows round every placed block with one halo, which
+# would clear the strip, so the partitions are left unplaced while it runs.
+# Their rows were cut above.
+foreach inst $partitions {
+  $inst setPlacementStatus NONE
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst $partitions {
+  $inst setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Reports

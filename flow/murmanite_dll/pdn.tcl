@@ -48,8 +48,49 @@ define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 
+# ----------------------------------------------------------------------------
+# Strip under the partitions
+# ----------------------------------------------------------------------------
+
+# The lane wires rise on M5 to the partition pins, so no M5 or M6 strap may
+# enter the strip below a partition. Obstructions keep the grid out while it
+# is built and are removed after. The strip rails are fed along the rows from
+# the straps in the channels.
+set block [ord::get_db_block]
+set strip_obstructions {}
+foreach inst [instances_of lane_pair] {
+  set box [$inst getBBox]
+  foreach layer_name {M5 M6} {
+    lappend strip_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+                                  [$box xMin] 0 [$box xMax] [$box yMin]]
+  }
+}
+
 pdngen
+
+foreach obstruction $strip_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The grid check follows shapes only, so cells whose supply pins were left
+# off the nets are counted here.
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "[llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+}
 
 save_stage pdn

@@ -11,13 +11,18 @@ apply_routing_layers $signal_layers $clock_layers $layer_adjustments
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Lane pins meet the partitions' pins by abutment, so their nets are left
-# untouched and only the top's own ports get buffers. buffer_ports skips
-# inputs under case analysis, so the scan ports are freed while it runs.
-set scan_ports [get_ports {scan_en scan_mode scan_in*}]
+# The lane buffers placed at the floorplan, and their nets on both sides,
+# must keep their cell and place, so they are marked before buffers are
+# removed and the other ports get theirs. buffer_ports skips inputs under
+# case analysis, so the scan ports are freed while it runs.
+set lane_buffers [get_cells lane_buffer_*]
+set lane_nets    [get_nets -of_objects [get_pins -of_objects $lane_buffers -filter "direction != internal"]]
+set_dont_touch $lane_buffers
+set_dont_touch $lane_nets
+puts "lane buffers: [llength $lane_buffers] held with [llength $lane_nets] nets"
 
+set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 remove_buffers
-set_dont_touch [get_nets {rxclk_* rx_data_* txclk_* tx_data_*}]
 unset_case_analysis $scan_ports
 buffer_ports -inputs -outputs
 set_case_analysis 0 $scan_ports
@@ -57,7 +62,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Cells added by repair have no supply pins connected until this runs.
+# Cells added by repair have no supply pins connected until this runs. The
+# lane buffers, connected at the power grid stage, are skipped for their
+# dont_touch mark, and that warning is silenced.
+suppress_message ODB 383
 global_connect
 
 # ----------------------------------------------------------------------------

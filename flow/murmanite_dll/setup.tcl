@@ -29,6 +29,16 @@ set channel_width  6.048
 set keepout_width  30.0
 set keepout_height 50.0
 
+# The partitions stand on a strip of the top's own rows, which holds one
+# buffer per lane port. The lowest row is left out and the buffers take
+# row 1. Two rows, rounded up to the partition grid, give 0.864 um, which
+# holds rows 1 and 2. BUFx4 is the cell that sign-off drives every port
+# with, and it fits below the closest pair of partition pins (0.528 um).
+set strip_height   0.864
+set lane_ports     {rxclk_* rx_data_* txclk_* tx_data_*}
+set lane_buffer    BUFx4_ASAP7_75t_R
+set lane_row       1
+
 set west_end_width   24.192
 set pair_channel     13.824
 set north_gap        4.0
