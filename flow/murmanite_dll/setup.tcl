@@ -20,8 +20,11 @@ set_thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 # and the placement sites alike, so abutted lane pins meet the top's tracks.
 set placement_grid 0.432
 
-set die_width      357.696
-set die_height     268.380
+# The outline derived at RTL freeze (359.3 x 269.5 um), its width on the
+# partition grid and its height at 4:3. The smaller die of earlier runs put
+# the top above its start utilization once the lane buffers came in.
+set die_width      359.424
+set die_height     269.568
 set core_margin    1.080
 
 set partition_lef  $::env(PARTITION_LEF)
