@@ -43,6 +43,7 @@ signoff:
 	$(call signoff_step,signoff-murmanite_dll,$(MAKE) --no-print-directory signoff-murmanite_dll)
 	$(call signoff_step,check-floorplan-lane_pair,$(MAKE) --no-print-directory check-floorplan-lane_pair)
 	$(call signoff_step,check-floorplan-murmanite_dll,$(MAKE) --no-print-directory check-floorplan-murmanite_dll)
+	$(call signoff_step,check-floorplan-lane-selftest,$(MAKE) --no-print-directory check-floorplan-lane-selftest)
 	$(call signoff_step,scan-shift-lane_pair,$(MAKE) --no-print-directory scan-shift-lane_pair SCAN_STAGE=final)
 	$(call signoff_step,scan-shift-murmanite_dll,$(MAKE) --no-print-directory scan-shift-murmanite_dll SCAN_STAGE=final)
 	$(call signoff_step,xsim-netlist,$(MAKE) --no-print-directory xsim-netlist XSIM_STAGE=final)
@@ -110,7 +111,28 @@ check-floorplan-selftest: $(SELFTEST_ODB)
 	    echo "selftest: the moved pin was not caught"; exit 1; \
 	  fi
 
-.PHONY: check-floorplan-selftest
+# A copy of the stitched top with the buffer of one lane port taken out and
+# another moved off its pin must fail the lane buffer checks.
+LANE_CASE_ODB := $(CHECK_DIR)/lane_buffer_faults.odb
+
+$(LANE_CASE_ODB): $(BUILD)/murmanite_dll/scan.odb tests/cases/lane_buffer_faults.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CASE_IN=$< CASE_OUT=$@ $(OPENROAD) tests/cases/lane_buffer_faults.tcl > $(CHECK_DIR)/lane_buffer_faults.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/lane_buffer_faults.log; exit 1; }
+
+check-floorplan-lane-selftest: $(LANE_CASE_ODB)
+	@$(murmanite_dll_ENV) CHECK_LEVEL=murmanite_dll CHECK_ODB=$< CHECK_FLOORPLAN_ODB=$(BUILD)/murmanite_dll/floorplan.odb \
+	  CHECK_WORK=$(CHECK_DIR)/lane_selftest \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/lane_selftest.log 2>&1; \
+	  status=$$?; grep -E '^FAIL  lane/' $(CHECK_DIR)/lane_selftest.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  lane/buffers .*rxclk_5' $(CHECK_DIR)/lane_selftest.log \
+	     && grep -q '^FAIL  lane/placement .*rx_data_6\[17\] not below its pin' $(CHECK_DIR)/lane_selftest.log; then \
+	    echo "selftest: the missing and the misplaced lane buffer were caught"; \
+	  else \
+	    echo "selftest: the lane buffer faults were not caught"; exit 1; \
+	  fi
+
+.PHONY: check-floorplan-selftest check-floorplan-lane-selftest
 
 # ----------------------------------------------------------------------------
 # Launch-edge self-test

@@ -101,7 +101,7 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 # Set after the flow's settings, some of which share these names.
 set targets {
   lane_pair     {utilization 58.0 top_layer M6 chains 6}
-  murmanite_dll {utilization 52.0 top_layer M7 chains 5}
+  murmanite_dll {utilization 52.0 top_layer M7 chains 5 lane_ports 528}
 }
 set target [dict get $targets $level]
 
@@ -238,7 +238,9 @@ if {$level eq "murmanite_dll"} {
   verdict keepout/empty [expr {[llength $intruders] == 0}] \
     "[llength $intruders] instances in the keep-out[expr {[llength $intruders] ? ": [short_list $intruders]" : ""}]"
 
-  # Partitions along the south edge, two on each side of the keep-out
+  # Partitions on the strip along the south edge, two on each side of the
+  # keep-out
+  set strip_top [expr {$die_y0 + $strip_height}]
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "lane_pair"} {
@@ -255,13 +257,44 @@ if {$level eq "murmanite_dll"} {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
     set west_of_keepout [expr {$x1 <= [lindex $keepout 0] + $snap}]
     set east_of_keepout [expr {$x0 >= [lindex $keepout 2] - $snap}]
-    if {abs($y0 - $die_y0) > $snap || ($index < 2 && !$west_of_keepout) || ($index >= 2 && !$east_of_keepout)} {
+    if {abs($y0 - $strip_top) > $snap || ($index < 2 && !$west_of_keepout) || ($index >= 2 && !$east_of_keepout)} {
       lappend misplaced [$inst getName]
     }
     incr index
   }
   verdict partitions/south [expr {[llength $partitions] == 4 && [llength $misplaced] == 0}] \
-    "on the south edge, two each side of the keep-out[expr {[llength $misplaced] ? ", not so: [join $misplaced {, }]" : ""}]"
+    "[format %.3f $strip_height] um above the south edge, two each side of the keep-out[expr {[llength $misplaced] ? ", not so: [join $misplaced {, }]" : ""}]"
+
+  # The strip: whole steps of the partition grid, with room for the empty
+  # lowest row and the buffer row, rows across it and none under a partition
+  set steps [expr {$strip_height / $placement_grid}]
+  set strip_ok [expr {abs($steps - round($steps)) < 1e-6 && ($lane_row + 1) * $row_height <= $strip_height + 1e-6}]
+  verdict strip/height $strip_ok \
+    [format "%.3f um, %.0f steps of the %.3f um partition grid, buffers in row %d" $strip_height $steps $placement_grid $lane_row]
+
+  set lane_y [expr {$die_y0 + $lane_row * $row_height}]
+  set row_faults {}
+  foreach entry $partitions {
+    set inst [lindex $entry 1]
+    set partition_box [box_microns [$inst getBBox]]
+    lassign $partition_box px0 py0 px1 py1
+    set spanned 0
+    foreach row [$block getRows] {
+      set row_box [box_microns [$row getBBox]]
+      lassign $row_box rx0 ry0 rx1 ry1
+      if {[overlaps $row_box $partition_box]} {
+        lappend row_faults "[$row getName] under [$inst getName]"
+      }
+      if {abs($ry0 - $lane_y) <= $snap && $rx0 <= $px0 + $snap && $rx1 >= $px1 - $snap} {
+        set spanned 1
+      }
+    }
+    if {!$spanned} {
+      lappend row_faults "no buffer row across [$inst getName]"
+    }
+  }
+  verdict strip/rows [expr {[llength $partitions] == 4 && [llength $row_faults] == 0}] \
+    "row $lane_row spans every partition and no row lies under one[expr {[llength $row_faults] ? ", not so: [short_list $row_faults]" : ""}]"
 
   foreach {west east} {0 1 2 3} {
     if {[llength $partitions] < 4} {
@@ -857,6 +890,115 @@ if {$level eq "murmanite_dll"} {
   }
   verdict chains/partitions [expr {[llength $partitions] == 4 && [llength $broken] == 0}] \
     "partition chains joined to scan_in/scan_out\[5..28\][expr {[llength $broken] ? ", not: [short_list $broken]" : ""}]"
+}
+
+# ----------------------------------------------------------------------------
+# Lane buffers
+# ----------------------------------------------------------------------------
+
+# Every lane port reaches its partition pin through exactly one buffer of
+# the flow's lane cell, fixed and dont_touch in the strip with the pin over
+# it. The port lies directly below the pin on its layer, and the buffers of
+# one lane share a row and their offset from the pin to within one site.
+if {$level eq "murmanite_dll"} {
+  set lane_count      0
+  set structure_faults {}
+  set placement_faults {}
+  set port_faults      {}
+  set lane_placements  [dict create]
+  foreach bterm [$block getBTerms] {
+    set port_name [$bterm getName]
+    if {![regexp {^(rxclk|rx_data|txclk|tx_data)_(\d+)(.*)$} $port_name -> stem lane bit]} {
+      continue
+    }
+    incr lane_count
+
+    set pair_inst [$block findInst u_pair[expr {$lane / 2}]]
+    set pin_name  ${stem}_[expr {$lane % 2}]$bit
+    set port_net  [$bterm getNet]
+    set port_pins [$port_net getITerms]
+    if {[llength $port_pins] != 1} {
+      lappend structure_faults "$port_name ([llength $port_pins] cell pins on the port net)"
+      continue
+    }
+    set buffer [[lindex $port_pins 0] getInst]
+    if {[[$buffer getMaster] getName] ne $lane_buffer} {
+      lappend structure_faults "$port_name ([$buffer getName] is a [[$buffer getMaster] getName])"
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set outer  [$buffer findITerm [expr {$inward ? "A" : "Y"}]]
+    set inner  [$buffer findITerm [expr {$inward ? "Y" : "A"}]]
+    set inner_net [$inner getNet]
+    set pins {}
+    if {[$outer getNet] eq $port_net && $inner_net ne "NULL"} {
+      foreach iterm [$inner_net getITerms] {
+        if {$iterm ne $inner} {
+          lappend pins $iterm
+        }
+      }
+    }
+    if {[llength $pins] != 1 || $pair_inst eq "NULL" || [[lindex $pins 0] getInst] ne $pair_inst
+        || [[[lindex $pins 0] getMTerm] getName] ne $pin_name || [llength [$inner_net getBTerms]] > 0} {
+      lappend structure_faults "$port_name (buffer [$buffer getName] does not drive u_pair[expr {$lane / 2}]/$pin_name alone)"
+      continue
+    }
+    set pin [lindex $pins 0]
+
+    lassign [box_microns [$buffer getBBox]] bx0 by0 bx1 by1
+    lassign [box_microns [$pin getBBox]] px0 py0 px1 py1
+    set pin_x [expr {($px0 + $px1) / 2.0}]
+    set problems {}
+    if {$by0 < $die_y0 - $snap || $by1 > $strip_top + $snap} {
+      lappend problems "outside the strip"
+    }
+    if {$pin_x < $bx0 || $pin_x > $bx1} {
+      lappend problems "not below its pin"
+    }
+    if {[$buffer getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend problems "not fixed"
+    }
+    if {![$buffer isDoNotTouch]} {
+      lappend problems "not dont_touch"
+    }
+    if {[llength $problems] > 0} {
+      lappend placement_faults "$port_name [join $problems {, }]"
+    }
+    dict lappend lane_placements $lane [list $by0 [$buffer getOrient] [expr {$pin_x - ($bx0 + $bx1) / 2.0}]]
+
+    set port_box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set port_layer [[$port_box getTechLayer] getName]
+    set pin_layer  [[[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    lassign [box_microns $port_box] qx0 qy0 qx1 qy1
+    if {abs(($qx0 + $qx1) / 2.0 - $pin_x) > $snap || $port_layer ne $pin_layer} {
+      lappend port_faults "$port_name on $port_layer at [format %.3f [expr {($qx0 + $qx1) / 2.0}]] um"
+    }
+  }
+
+  set wanted_ports [dict get $target lane_ports]
+  set buffered [expr {$lane_count - [llength $structure_faults]}]
+  verdict lane/buffers [expr {$lane_count == $wanted_ports && [llength $structure_faults] == 0}] \
+    "$buffered of $lane_count lane ports (plan $wanted_ports) through exactly one $lane_buffer to their partition pin[expr {[llength $structure_faults] ? ", not: [short_list $structure_faults]" : ""}]"
+  verdict lane/placement [expr {$buffered > 0 && [llength $placement_faults] == 0}] \
+    "[expr {$buffered - [llength $placement_faults]}] of $buffered buffers fixed and dont_touch in the strip below their pins[expr {[llength $placement_faults] ? ", not: [short_list $placement_faults]" : ""}]"
+  verdict lane/ports [expr {$buffered > 0 && [llength $port_faults] == 0}] \
+    "[expr {$buffered - [llength $port_faults]}] of $buffered ports directly below their partition pins on the same layer[expr {[llength $port_faults] ? ", not: [short_list $port_faults]" : ""}]"
+
+  set wire_faults {}
+  set widest 0.0
+  dict for {lane placements} $lane_placements {
+    set rows    [lsort -unique [lmap entry $placements {format %.3f [lindex $entry 0]}]]
+    set orients [lsort -unique [lmap entry $placements {lindex $entry 1}]]
+    set offsets [lsort -real [lmap entry $placements {lindex $entry 2}]]
+    set spread  [expr {[lindex $offsets end] - [lindex $offsets 0]}]
+    set widest  [expr {max($widest, $spread)}]
+    if {[llength $rows] != 1 || [llength $orients] != 1 || $spread > $site_width + $snap} {
+      lappend wire_faults [format "lane %d (%d rows, offsets spread %.3f um)" $lane [llength $rows] $spread]
+    }
+  }
+  verdict lane/wires [expr {[dict size $lane_placements] > 0 && [llength $wire_faults] == 0}] \
+    [format "each lane's buffers in one row, pin offsets within %.3f um (one site %.3f um)%s" $widest $site_width \
+      [expr {[llength $wire_faults] ? ", not: [short_list $wire_faults]" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
