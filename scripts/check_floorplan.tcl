@@ -900,12 +900,15 @@ if {$level eq "murmanite_dll"} {
 # the flow's lane cell, fixed and dont_touch in the strip with the pin over
 # it. The port lies directly below the pin on its layer, and the buffers of
 # one lane share a row and their offset from the pin to within one site.
+# The receive wires of each lane, port to buffer and buffer to pin, are
+# listed for information.
 if {$level eq "murmanite_dll"} {
   set lane_count      0
   set structure_faults {}
   set placement_faults {}
   set port_faults      {}
   set lane_placements  [dict create]
+  set receive_wires    [dict create]
   foreach bterm [$block getBTerms] {
     set port_name [$bterm getName]
     if {![regexp {^(rxclk|rx_data|txclk|tx_data)_(\d+)(.*)$} $port_name -> stem lane bit]} {
@@ -973,6 +976,15 @@ if {$level eq "murmanite_dll"} {
     if {abs(($qx0 + $qx1) / 2.0 - $pin_x) > $snap || $port_layer ne $pin_layer} {
       lappend port_faults "$port_name on $port_layer at [format %.3f [expr {($qx0 + $qx1) / 2.0}]] um"
     }
+
+    # Receive wires, from pin centre to pin centre
+    if {$stem in {rxclk rx_data}} {
+      lassign [box_microns [$outer getBBox]] ax0 ay0 ax1 ay1
+      lassign [box_microns [$inner getBBox]] yx0 yy0 yx1 yy1
+      set to_port [expr {abs(($ax0 + $ax1 - $qx0 - $qx1) / 2.0) + abs(($ay0 + $ay1 - $qy0 - $qy1) / 2.0)}]
+      set to_pin  [expr {abs(($yx0 + $yx1 - $px0 - $px1) / 2.0) + abs(($yy0 + $yy1 - $py0 - $py1) / 2.0)}]
+      dict lappend receive_wires $lane [list $stem $port_name $bx0 $by0 $to_port $to_pin]
+    }
   }
 
   set wanted_ports [dict get $target lane_ports]
@@ -999,6 +1011,32 @@ if {$level eq "murmanite_dll"} {
   verdict lane/wires [expr {[dict size $lane_placements] > 0 && [llength $wire_faults] == 0}] \
     [format "each lane's buffers in one row, pin offsets within %.3f um (one site %.3f um)%s" $widest $site_width \
       [expr {[llength $wire_faults] ? ", not: [short_list $wire_faults]" : ""}]]
+
+  foreach lane [lsort -integer [dict keys $receive_wires]] {
+    set data_ports {}
+    set data_pins  {}
+    set data_x     {}
+    foreach entry [dict get $receive_wires $lane] {
+      lassign $entry stem port_name x y to_port to_pin
+      if {$stem eq "rxclk"} {
+        set clock [format "rxclk buffer at (%.3f, %.3f) um, wires %.3f and %.3f um" $x $y $to_port $to_pin]
+      } else {
+        lappend data_ports $to_port
+        lappend data_pins  $to_pin
+        lappend data_x     $x
+      }
+    }
+    if {![info exists clock] || [llength $data_ports] == 0} {
+      continue
+    }
+    set data_ports [lsort -real $data_ports]
+    set data_pins  [lsort -real $data_pins]
+    set data_x     [lsort -real $data_x]
+    puts [format "info  lane %d %s, rx_data buffers from x %.3f to %.3f um, wires %.3f to %.3f and %.3f to %.3f um" \
+      $lane $clock [lindex $data_x 0] [lindex $data_x end] [lindex $data_ports 0] [lindex $data_ports end] \
+      [lindex $data_pins 0] [lindex $data_pins end]]
+    unset clock
+  }
 }
 
 # ----------------------------------------------------------------------------
