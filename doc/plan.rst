@@ -97,10 +97,11 @@ the top's own tree. The budget of 600 ps of insertion is split into about
 300 ps in the trunk and 250 ps in the partition, with 50 ps of margin. Skew
 across the hierarchy is at most 100 ps, measured flat.
 
-Each ``rxclk_n`` pin abuts its partition's pin, so a lane clock has no tree at
-the top. Its tree in the partition stays within 200 ps of insertion. The 32
-capture flops of a lane sit on one branch beside the pins, with at most 20 ps
-of arrival spread.
+Each ``rxclk_n`` port reaches its partition's pin through one buffer of the
+top (section 7.6), and a lane clock has no other tree at the top. Insertion
+counts from the die port, so that buffer and the lane's tree in the partition
+together stay within 200 ps. The 32 capture flops of a lane sit on one branch
+beside the pins, with at most 20 ps of arrival spread.
 
 The 32 transmit data flops of a lane sit beside the pins on one leaf. The
 lane's ``txclk_n`` is taken from that leaf through a clock-gate wrapper and a
@@ -504,10 +505,66 @@ partitions and the keep-out. The results are listed below.
      - 96,822.3
      - 359.3 x 269.5 um (4:3)
 
-The built die of 357.696 x 268.380 um (95,998.5 um2) is 0.85% smaller. On
-it the partition stands at 57.5% and the top at 52.9% (run R08), so the
-routed runs of this release keep it, and the derived outline is the one
-given to chip integration.
+The die built up to run R24, 357.696 x 268.380 um (95,998.5 um2), is 0.85%
+smaller. On it the partition stands at 57.5% and the top at 52.9% (run R08).
+With the lane buffers of section 7.6 the top stood at 54.1% at the
+floorplan, above the 2-point tolerance of its 52% target, so from run R26
+the die is built at the derived outline. Its width is rounded to the
+partition grid and its height follows at 4:3, which gives 359.424 x
+269.568 um (96,889.8 um2) and 53.4% at the floorplan. The channels and the
+keep-out are unchanged, and each end of the partition row gains 0.864 um.
+
+7.6 Lane port strip
+-------------------
+
+The partitions stand on a strip of the top's own rows along the south edge.
+The strip holds one buffer for each of the 528 lane ports (``rxclk_n``,
+``rx_data_n``, ``txclk_n`` and ``tx_data_n``), so that every lane port is
+driven by or drives a cell of the top. The lowest row is left empty, because
+its ground rail would lie on the die edge. The buffers stand in row 1, and
+the strip is those two rows rounded up to the 0.432 um partition grid, which
+also holds row 2. No row lies under a partition, and the strip rows stop at
+the keep-out, which still reaches the die edge.
+
+Each buffer is centred on the site grid under the partition pin that it
+serves, and the top port lies directly below that pin on the same layer. The
+data and clock buffers of a lane are of one cell, in one row and one
+orientation, and their offsets from their pins differ by less than one site,
+so their wires to the port and to the pin are of equal length within the
+lane. The buffers are found by script, the ports by name and the partition
+pins through the port nets. They are fixed at the floorplan and held
+``dont_touch`` with their nets from placement on, so that repair and the
+clock tree leave them as placed. The strip is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - strip height, partition origin y
+     - 0.864 um (two steps of the partition grid)
+   * - rows in the strip
+     - row 1 (buffers) and row 2, row 0 left out
+   * - buffer cell
+     - ``BUFx4_ASAP7_75t_R``, the drive that sign-off assumes at every port
+   * - buffers
+     - 528, one per lane port, in row 1 (y = 0.270 um)
+   * - port and partition pin layer
+     - M5, on the same track
+   * - pin offset spread within a lane
+     - at most one site (0.054 um)
+
+The strip rows take the M1 and M2 rails of the top's grid. No M5 or M6 strap
+enters the strip below a partition, because the lane wires rise on M5 to the
+partition pins. The rails there are fed along the rows from the M5 straps in
+the channels and at the die's ends. Below the inner partitions (``u_pair1``
+and ``u_pair2``) they are fed from the channel side alone, up to 82 um away.
+
+The floorplan check holds the placed top to this section. It fails unless
+every lane port reaches its partition pin through exactly one buffer of the
+lane cell, fixed and ``dont_touch`` in the strip with the pin over it, and
+unless the buffers of each lane share a row and their pin offsets to within
+one site.
 
 8 Port budgets
 ==============
@@ -515,8 +572,9 @@ given to chip integration.
 The top's port budgets are those of the requirements, counted from the mean
 clock arrival at the port registers. The receive pins are timed against their
 own ``rxclk_n`` and the transmit pins against their forwarded ``txclk_n``, at
-the pin. The partition's lane pins abut the die edge, so they carry the top's
-lane budgets unchanged. The partition's core-side pins face the lane-bus
+the pin. Every lane port passes one top buffer of the same cell on the way to
+its partition pin, over wires of equal length within the lane (section 7.6),
+so the partition's lane pins carry the top's lane budgets unchanged. The partition's core-side pins face the lane-bus
 registers of the top, and their budgets are derived in the constraints from
 the lane-bus register's clock-to-output and the wire across the channel.
 
