@@ -22,6 +22,11 @@ foreach iterm [$inner_net getITerms] {
     set pin $iterm
   }
 }
+# Placement marked the buffer and both nets dont_touch, which odb enforces,
+# so the marks are lifted first.
+$buffer setDoNotTouch 0
+$port_net setDoNotTouch 0
+$inner_net setDoNotTouch 0
 odb::dbInst_destroy $buffer
 $pin disconnect
 $pin connect $port_net
@@ -34,7 +39,9 @@ puts "case: rxclk_5 meets [[$pin getInst] getName]/[[$pin getMTerm] getName] wit
 
 set buffer [$block findInst lane_buffer_rx_data_6_17]
 lassign [$buffer getLocation] x y
+$buffer setPlacementStatus PLACED
 $buffer setLocation [expr {$x + [ord::microns_to_dbu 3.0]}] $y
+$buffer setPlacementStatus FIRM
 puts "case: [$buffer getName] moved 3 um east"
 
 write_db $::env(CASE_OUT)
