@@ -20,14 +20,27 @@ set_thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 # and the placement sites alike, so abutted lane pins meet the top's tracks.
 set placement_grid 0.432
 
-set die_width      357.696
-set die_height     268.380
+# The outline derived at RTL freeze (359.3 x 269.5 um), its width on the
+# partition grid and its height at 4:3. The smaller die of earlier runs put
+# the top above its start utilization once the lane buffers came in.
+set die_width      359.424
+set die_height     269.568
 set core_margin    1.080
 
 set partition_lef  $::env(PARTITION_LEF)
 set channel_width  6.048
 set keepout_width  30.0
 set keepout_height 50.0
+
+# The partitions stand on a strip of the top's own rows, which holds one
+# buffer per lane port. The lowest row is left out and the buffers take
+# row 1. Two rows, rounded up to the partition grid, give 0.864 um, which
+# holds rows 1 and 2. BUFx4 is the cell that sign-off drives every port
+# with, and it fits below the closest pair of partition pins (0.528 um).
+set strip_height   0.864
+set lane_ports     {rxclk_* rx_data_* txclk_* tx_data_*}
+set lane_buffer    BUFx4_ASAP7_75t_R
+set lane_row       1
 
 set west_end_width   24.192
 set pair_channel     13.824
