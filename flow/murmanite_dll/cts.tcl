@@ -69,9 +69,14 @@ set tap_net   [clock_run core_clk_trunk $trunk_buffer $entry_net $entry $tap \
 # Partition branch
 # ----------------------------------------------------------------------------
 
-# West and east pairs hang on one leaf each, midway between their pins, and
-# both leaves are reached through the same number of repeaters.
+# West and east pairs hang on one branch each, midway between their pins,
+# and both are reached through the same number of repeaters. Each pin then
+# gets a buffer of its own beside it, so that every net of the branch
+# drives buffers only and is routed on the clock layers. A net that ends
+# at a partition pin is a leaf to the global router, which took the shared
+# leaf of each side over 84 um of M2 to M4 with 112 to 166 ps of slew.
 set pair_net [clock_buffer core_clk_pairs $branch_buffer $tap_net {*}$tap]
+set pin_buffer_offset 1.0
 set sides [dict create west {} east {}]
 foreach iterm $partition_pins {
   set side [expr {[lindex [iterm_location $iterm] 0] < [lindex $tap 0] ? "west" : "east"}]
@@ -87,7 +92,33 @@ dict for {side pins} $sides {
   foreach iterm $pins {
     $iterm disconnect
   }
-  move_loads $pins [clock_run core_clk_pairs_$side $branch_buffer $pair_net $tap [dict get $leaves $side] $count]
+  set side_net [clock_run core_clk_pairs_$side $branch_buffer $pair_net $tap [dict get $leaves $side] $count]
+  foreach iterm $pins {
+    lassign [iterm_location $iterm] x y
+    set name core_clk_pairs_${side}_[[$iterm getInst] getName]
+    move_loads [list $iterm] [clock_buffer $name $branch_buffer $side_net $x [expr {$y + $pin_buffer_offset}]]
+  }
+}
+
+# The global router keeps a clock net on M6 and M7 only while every sink is
+# a buffer, so the stage stops on a branch net that reaches a block pin
+# over more than a few um. Such a net would be routed on the signal layers.
+set leaf_limit 5.0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match core_clk_* [[$output getInst] getName]]} {
+    continue
+  }
+  set far_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [cell_class [[[$iterm getInst] getMaster] getName]] ne "buffer"
+        && [run_length [iterm_location $output] [iterm_location $iterm] $leaf_limit] > 1} {
+      incr far_sinks
+    }
+  }
+  if {$far_sinks > 0} {
+    error "[$net getName] reaches $far_sinks block pins over more than $leaf_limit um"
+  }
 }
 
 # ----------------------------------------------------------------------------
