@@ -153,6 +153,112 @@ proc macro_node {prefix master_name net node step} {
 }
 
 # ----------------------------------------------------------------------------
+# Hard block crossings
+# ----------------------------------------------------------------------------
+
+# Outlines of the SRAMs and partitions in um, as {xlo ylo xhi yhi}
+proc hard_block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  return $boxes
+}
+
+# Extra wire that a horizontal run between two points needs to pass round a
+# block lying level with both, or 0 when the run is clear. Vertical runs go
+# over the blocks on M7 and cost nothing extra.
+proc crossing_detour {from to boxes} {
+  lassign $from x_from y_from
+  lassign $to x_to y_to
+  set low  [expr {min($y_from, $y_to)}]
+  set high [expr {max($y_from, $y_to)}]
+  set detour 0.0
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    if {min($x_from, $x_to) <= $x_low && max($x_from, $x_to) >= $x_high
+        && $low > $y_low && $high < $y_high} {
+      set detour [expr {max($detour, 2.0 * min($low - $y_low, $y_high - $high))}]
+    }
+  }
+  return $detour
+}
+
+# Tree nets whose sinks sit level with a block on its far side from the
+# driver get a second driver of the same master on that side, fed from the
+# same parent net, so that the tree keeps its depth. Global route finds no
+# room over the retry banks on M6, where the retry buses pass, and took
+# such nets round the banks' south edges. Passes repeat, since a parent net
+# may cross in turn.
+proc split_block_crossings {pattern detour_limit} {
+  set block  [ord::get_db_block]
+  set boxes  [hard_block_boxes]
+  set splits 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || ![string match $pattern [[$output getInst] getName]]} {
+        continue
+      }
+      set driver [$output getInst]
+      set origin [iterm_location $output]
+      set far [dict create]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set location [iterm_location $iterm]
+        if {[crossing_detour $origin $location $boxes] > $detour_limit} {
+          set side [expr {[lindex $location 0] < [lindex $origin 0] ? "west" : "east"}]
+          dict lappend far $side $iterm
+        }
+      }
+      dict for {side sinks} $far {
+        set input [$driver findITerm A]
+        set xs [lmap iterm $sinks {lindex [iterm_location $iterm] 0}]
+        set ys [lmap iterm $sinks {lindex [iterm_location $iterm] 1}]
+        set name [$driver getName]_$side
+        lift_dont_touch [concat [list $net [$input getNet] $driver] [lmap iterm $sinks {$iterm getInst}]] {
+          set far_net [clock_buffer $name [[$driver getMaster] getName] [$input getNet] [mean $xs] [mean $ys]]
+          move_loads $sinks $far_net
+        }
+        puts [format "block crossing: %s drives %d sinks %s of a block from %s" \
+          [$net getName] [llength $sinks] $side $name]
+        incr found
+      }
+    }
+    incr splits $found
+    if {$found == 0} {
+      break
+    }
+  }
+  return $splits
+}
+
+# The tree builder marks its nets and buffers dont_touch, which stops any
+# reconnection, so the mark is lifted while the script runs.
+proc lift_dont_touch {objects script} {
+  set held {}
+  foreach object [lsort -unique $objects] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  uplevel 1 $script
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Arrival figures
 # ----------------------------------------------------------------------------
 

@@ -143,6 +143,10 @@ clock_tree_synthesis -clk_nets [list [$top_net getName] [$hclk_net getName]] \
   -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 
+set crossing_limit 10.0
+set splits [split_block_crossings clkbuf_* $crossing_limit]
+puts "block crossings: $splits tree nets split"
+
 # ----------------------------------------------------------------------------
 # Macro branch
 # ----------------------------------------------------------------------------
