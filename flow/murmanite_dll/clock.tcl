@@ -315,7 +315,8 @@ proc spread {values} {
 }
 
 # Arrivals at the top's registers, the SRAM pins and the partition pins,
-# and the flat figures with the partition's own insertion added.
+# and the flat figures with the partition's own insertion added. The
+# insertion of a corner is one figure or its {min mean max}.
 proc report_clock_branches {branches insertion file} {
   set channel [open $file w]
   puts $channel [format "%-34s %8s %8s %8s %8s" group min mean max spread]
@@ -324,7 +325,12 @@ proc report_clock_branches {branches insertion file} {
     set macros    [clock_arrivals [dict get $branches macros] $corner]
     set pins      [clock_arrivals [dict get $branches pairs] $corner]
     set inside    [dict get $insertion $corner]
-    set flat      [concat $registers [lmap time $pins {expr {$time + $inside}}]]
+    if {[llength $inside] == 1} {
+      set inside [list $inside $inside $inside]
+    }
+    lassign $inside inside_low inside_mean inside_high
+    set partition [concat [lmap time $pins {expr {$time + $inside_low}}] [lmap time $pins {expr {$time + $inside_high}}]]
+    set flat      [concat $registers $partition]
     set hclk      [clock_arrivals [all_registers -clock_pins -clock [get_clocks hclk]] $corner]
     set register_mean [mean $registers]
     foreach {label values} [list \
@@ -332,16 +338,78 @@ proc report_clock_branches {branches insertion file} {
         "$corner SRAM clock pins"             $macros \
         "$corner SRAM lead on registers"      [lmap time $macros {expr {$register_mean - $time}}] \
         "$corner partition core_clk pins"     $pins \
-        "$corner partition registers (est.)"  [lmap time $pins {expr {$time + $inside}}] \
+        "$corner partition registers (est.)"  $partition \
         "$corner core_clk flat"               $flat \
         "$corner hclk registers"              $hclk] {
       lassign [spread $values] low average high
       puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f" $label $low $average $high [expr {$high - $low}]]
     }
-    puts $channel [format "%-34s %8.1f" "$corner partition insertion used" $inside]
+    puts $channel [format "%-34s %8.1f %8.1f %8.1f" "$corner partition insertion used" $inside_low $inside_mean $inside_high]
   }
   close $channel
   puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------------
+# Partition insertion, flat
+# ----------------------------------------------------------------------------
+
+# The partition views carry its insertion at an ideal clock slew and
+# without derate (167.1 ps at SS), where the flat session of R19 saw 195 to
+# 210 ps. The figure is therefore measured on the partition's routed
+# netlist and extracted parasitics, in an OpenSTA session of one corner,
+# with the slew that the top delivers to the pin and the derates of the
+# sign-off constraints. SS is read late and FF early, as the top's own
+# arrivals are. Returns {min mean max} in ps.
+proc partition_flat_insertion {corner slew} {
+  set partition_dir [file dirname $::env(PARTITION_LIB)]
+  set netlist $partition_dir/final.v
+  set spef    $partition_dir/final.spef
+  foreach path [list $netlist $spef] {
+    if {![file readable $path]} {
+      error "no routed partition input $path"
+    }
+  }
+  set property [dict get {ss arrival_max ff arrival_min} $corner]
+  set commands [string map [list @FLOW_DIR@ $::env(FLOW_DIR) @CORNER@ $corner @NETLIST@ $netlist \
+                              @SPEF@ $spef @SLEW@ [format %.1f $slew] @PROPERTY@ $property] {
+    source @FLOW_DIR@/common/platform.tcl
+    suppress_msg 1212
+    foreach lib [stdcell_libs @CORNER@] {
+      read_liberty $lib
+    }
+    read_verilog @NETLIST@
+    link_design lane_pair
+    read_spef @SPEF@
+    create_clock -name core_clk -period 1000.0 [get_ports core_clk]
+    set_propagated_clock [all_clocks]
+    set_input_transition @SLEW@ [get_ports core_clk]
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late  1.05 -cell_delay -net_delay
+    set arrivals {}
+    foreach {option edge} {-rise_clock rise -fall_clock fall} {
+      foreach pin [all_registers $option core_clk -clock_pins -edge_triggered] {
+        lappend arrivals [get_property $pin @PROPERTY@_$edge]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "insertion %d %.2f %.2f %.2f" [llength $arrivals] [lindex $arrivals 0] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }]
+  set output [exec sta -no_init -no_splash -exit << $commands 2>@1]
+  if {![regexp -line {^insertion (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $output -> count low average high]
+      || $count == 0} {
+    error "partition insertion at $corner not measured:\n[string range $output end-2000 end]"
+  }
+  puts [format "partition flat insertion %s: %d registers, %.1f to %.1f ps, mean %.1f ps, at %.1f ps of slew" \
+    $corner $count $low $high $average $slew]
+  return [list $low $average $high]
+}
+
+# Slew at the partition pins, late at SS and early at FF
+proc pin_slew {pins corner} {
+  set property [dict get {ss slew_max_rise ff slew_min_rise} $corner]
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin $property}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
 source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
 
-lassign [partition_timing_views] partition_views partition_insertion
+set partition_views [lindex [partition_timing_views] 0]
 set input_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "scan"}]
 open_stage_corners $input_stage {ss ff} $partition_views
 apply_timing_context $::env(SDC)
@@ -169,10 +169,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Partition insertion
+# ----------------------------------------------------------------------------
+
+set partition_pins_sta [lmap iterm $partition_pins {sta_pin $iterm}]
+set partition_flat [dict create]
+foreach corner {ss ff} {
+  dict set partition_flat $corner [partition_flat_insertion $corner [pin_slew $partition_pins_sta $corner]]
+}
+
+# ----------------------------------------------------------------------------
 # Branch delays
 # ----------------------------------------------------------------------------
 
-# The partitions' pins must lead the registers by the partition's own
+# The partitions' pins must lead the registers by the partition's flat
 # insertion at SS, and the SRAMs by one buffer stage at FF. A branch that
 # is late delays the register tree instead.
 set macro_lead   30.0
@@ -181,14 +191,14 @@ set stage_delay  [dict create ss 22.0 ff 11.0]
 
 set branches [dict create \
   registers [lmap iterm $register_pins {sta_pin $iterm}] \
-  pairs     [lmap iterm $partition_pins {sta_pin $iterm}] \
+  pairs     $partition_pins_sta \
   macros    [lmap iterm $macro_pins {sta_pin $iterm}]]
 
 for {set round 0} {$round < 4} {incr round} {
   set ss [branch_arrivals $branches ss]
   set ff [branch_arrivals $branches ff]
   set gaps [dict create \
-    pairs  [expr {([dict get $ss registers] - [dict get $partition_insertion ss] - [dict get $ss pairs]) / [dict get $stage_delay ss]}] \
+    pairs  [expr {([dict get $ss registers] - [lindex [dict get $partition_flat ss] 1] - [dict get $ss pairs]) / [dict get $stage_delay ss]}] \
     macros [expr {([dict get $ff registers] - $macro_lead - [dict get $ff macros]) / [dict get $stage_delay ff]}]]
   puts [format "branch round %d: registers %.1f ps at SS, pairs %.1f stages early, macros %.1f stages early" \
     $round [dict get $ss registers] [dict get $gaps pairs] [dict get $gaps macros]]
@@ -215,7 +225,7 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 fix_clock_buffers core_clk_*
 estimate_parasitics -placement
-report_clock_branches $branches $partition_insertion $report_dir/cts_tree_clock.txt
+report_clock_branches $branches $partition_flat $report_dir/cts_tree_clock.txt
 report_timing_state cts_tree
 
 # ----------------------------------------------------------------------------
@@ -252,7 +262,7 @@ connect_supplies
 set channel [open $report_dir/cts_hold_buffers.txt w]
 puts $channel "hold buffers $hold_buffers"
 close $channel
-report_clock_branches $branches $partition_insertion $report_dir/cts_clock.txt
+report_clock_branches $branches $partition_flat $report_dir/cts_clock.txt
 report_timing_state cts
 report_worst_slack -min -digits 1 > $report_dir/cts_hold.txt
 report_checks -path_delay min -group_path_count 1 -format end >> $report_dir/cts_hold.txt
