@@ -203,14 +203,18 @@ for {set round 0} {$round < 4} {incr round} {
   puts [format "branch round %d: registers %.1f ps at SS, pairs %.1f stages early, macros %.1f stages early" \
     $round [dict get $ss registers] [dict get $gaps pairs] [dict get $gaps macros]]
 
-  set late [tcl::mathfunc::min 0 {*}[dict values $gaps]]
+  # The other branches follow the register tree only by the stages that
+  # it actually gets. Counting a late branch that is not padded made the
+  # rounds alternate and cost the tree 25 ps of insertion.
+  set late   [tcl::mathfunc::min 0 {*}[dict values $gaps]]
+  set padded [expr {$late <= -0.5 ? int(ceil(-$late)) : 0}]
   set changed 0
-  if {$late <= -0.5} {
-    pad_branch core_clk_registers $delay_buffer [expr {int(ceil(-$late))}]
+  if {$padded > 0} {
+    pad_branch core_clk_registers $delay_buffer $padded
     set changed 1
   }
   dict for {branch gap} $gaps {
-    set count [expr {int(round($gap - $late))}]
+    set count [expr {int(round($gap + $padded))}]
     if {$count > 0} {
       pad_branch core_clk_$branch $delay_buffer $count
       set changed 1
