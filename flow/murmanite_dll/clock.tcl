@@ -153,6 +153,112 @@ proc macro_node {prefix master_name net node step} {
 }
 
 # ----------------------------------------------------------------------------
+# Hard block crossings
+# ----------------------------------------------------------------------------
+
+# Outlines of the SRAMs and partitions in um, as {xlo ylo xhi yhi}
+proc hard_block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  return $boxes
+}
+
+# Extra wire that a horizontal run between two points needs to pass round a
+# block lying level with both, or 0 when the run is clear. Vertical runs go
+# over the blocks on M7 and cost nothing extra.
+proc crossing_detour {from to boxes} {
+  lassign $from x_from y_from
+  lassign $to x_to y_to
+  set low  [expr {min($y_from, $y_to)}]
+  set high [expr {max($y_from, $y_to)}]
+  set detour 0.0
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    if {min($x_from, $x_to) <= $x_low && max($x_from, $x_to) >= $x_high
+        && $low > $y_low && $high < $y_high} {
+      set detour [expr {max($detour, 2.0 * min($low - $y_low, $y_high - $high))}]
+    }
+  }
+  return $detour
+}
+
+# Tree nets whose sinks sit level with a block on its far side from the
+# driver get a second driver of the same master on that side, fed from the
+# same parent net, so that the tree keeps its depth. Global route finds no
+# room over the retry banks on M6, where the retry buses pass, and took
+# such nets round the banks' south edges. Passes repeat, since a parent net
+# may cross in turn.
+proc split_block_crossings {pattern detour_limit} {
+  set block  [ord::get_db_block]
+  set boxes  [hard_block_boxes]
+  set splits 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || ![string match $pattern [[$output getInst] getName]]} {
+        continue
+      }
+      set driver [$output getInst]
+      set origin [iterm_location $output]
+      set far [dict create]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set location [iterm_location $iterm]
+        if {[crossing_detour $origin $location $boxes] > $detour_limit} {
+          set side [expr {[lindex $location 0] < [lindex $origin 0] ? "west" : "east"}]
+          dict lappend far $side $iterm
+        }
+      }
+      dict for {side sinks} $far {
+        set input [$driver findITerm A]
+        set xs [lmap iterm $sinks {lindex [iterm_location $iterm] 0}]
+        set ys [lmap iterm $sinks {lindex [iterm_location $iterm] 1}]
+        set name [$driver getName]_$side
+        lift_dont_touch [concat [list $net [$input getNet] $driver] [lmap iterm $sinks {$iterm getInst}]] {
+          set far_net [clock_buffer $name [[$driver getMaster] getName] [$input getNet] [mean $xs] [mean $ys]]
+          move_loads $sinks $far_net
+        }
+        puts [format "block crossing: %s drives %d sinks %s of a block from %s" \
+          [$net getName] [llength $sinks] $side $name]
+        incr found
+      }
+    }
+    incr splits $found
+    if {$found == 0} {
+      break
+    }
+  }
+  return $splits
+}
+
+# The tree builder marks its nets and buffers dont_touch, which stops any
+# reconnection, so the mark is lifted while the script runs.
+proc lift_dont_touch {objects script} {
+  set held {}
+  foreach object [lsort -unique $objects] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  uplevel 1 $script
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Arrival figures
 # ----------------------------------------------------------------------------
 
@@ -209,7 +315,8 @@ proc spread {values} {
 }
 
 # Arrivals at the top's registers, the SRAM pins and the partition pins,
-# and the flat figures with the partition's own insertion added.
+# and the flat figures with the partition's own insertion added. The
+# insertion of a corner is one figure or its {min mean max}.
 proc report_clock_branches {branches insertion file} {
   set channel [open $file w]
   puts $channel [format "%-34s %8s %8s %8s %8s" group min mean max spread]
@@ -218,7 +325,12 @@ proc report_clock_branches {branches insertion file} {
     set macros    [clock_arrivals [dict get $branches macros] $corner]
     set pins      [clock_arrivals [dict get $branches pairs] $corner]
     set inside    [dict get $insertion $corner]
-    set flat      [concat $registers [lmap time $pins {expr {$time + $inside}}]]
+    if {[llength $inside] == 1} {
+      set inside [list $inside $inside $inside]
+    }
+    lassign $inside inside_low inside_mean inside_high
+    set partition [concat [lmap time $pins {expr {$time + $inside_low}}] [lmap time $pins {expr {$time + $inside_high}}]]
+    set flat      [concat $registers $partition]
     set hclk      [clock_arrivals [all_registers -clock_pins -clock [get_clocks hclk]] $corner]
     set register_mean [mean $registers]
     foreach {label values} [list \
@@ -226,16 +338,78 @@ proc report_clock_branches {branches insertion file} {
         "$corner SRAM clock pins"             $macros \
         "$corner SRAM lead on registers"      [lmap time $macros {expr {$register_mean - $time}}] \
         "$corner partition core_clk pins"     $pins \
-        "$corner partition registers (est.)"  [lmap time $pins {expr {$time + $inside}}] \
+        "$corner partition registers (est.)"  $partition \
         "$corner core_clk flat"               $flat \
         "$corner hclk registers"              $hclk] {
       lassign [spread $values] low average high
       puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f" $label $low $average $high [expr {$high - $low}]]
     }
-    puts $channel [format "%-34s %8.1f" "$corner partition insertion used" $inside]
+    puts $channel [format "%-34s %8.1f %8.1f %8.1f" "$corner partition insertion used" $inside_low $inside_mean $inside_high]
   }
   close $channel
   puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------------
+# Partition insertion, flat
+# ----------------------------------------------------------------------------
+
+# The partition views carry its insertion at an ideal clock slew and
+# without derate (167.1 ps at SS), where the flat session of R19 saw 195 to
+# 210 ps. The figure is therefore measured on the partition's routed
+# netlist and extracted parasitics, in an OpenSTA session of one corner,
+# with the slew that the top delivers to the pin and the derates of the
+# sign-off constraints. SS is read late and FF early, as the top's own
+# arrivals are. Returns {min mean max} in ps.
+proc partition_flat_insertion {corner slew} {
+  set partition_dir [file dirname $::env(PARTITION_LIB)]
+  set netlist $partition_dir/final.v
+  set spef    $partition_dir/final.spef
+  foreach path [list $netlist $spef] {
+    if {![file readable $path]} {
+      error "no routed partition input $path"
+    }
+  }
+  set property [dict get {ss arrival_max ff arrival_min} $corner]
+  set commands [string map [list @FLOW_DIR@ $::env(FLOW_DIR) @CORNER@ $corner @NETLIST@ $netlist \
+                              @SPEF@ $spef @SLEW@ [format %.1f $slew] @PROPERTY@ $property] {
+    source @FLOW_DIR@/common/platform.tcl
+    suppress_msg 1212
+    foreach lib [stdcell_libs @CORNER@] {
+      read_liberty $lib
+    }
+    read_verilog @NETLIST@
+    link_design lane_pair
+    read_spef @SPEF@
+    create_clock -name core_clk -period 1000.0 [get_ports core_clk]
+    set_propagated_clock [all_clocks]
+    set_input_transition @SLEW@ [get_ports core_clk]
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late  1.05 -cell_delay -net_delay
+    set arrivals {}
+    foreach {option edge} {-rise_clock rise -fall_clock fall} {
+      foreach pin [all_registers $option core_clk -clock_pins -edge_triggered] {
+        lappend arrivals [get_property $pin @PROPERTY@_$edge]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "insertion %d %.2f %.2f %.2f" [llength $arrivals] [lindex $arrivals 0] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }]
+  set output [exec sta -no_init -no_splash -exit << $commands 2>@1]
+  if {![regexp -line {^insertion (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $output -> count low average high]
+      || $count == 0} {
+    error "partition insertion at $corner not measured:\n[string range $output end-2000 end]"
+  }
+  puts [format "partition flat insertion %s: %d registers, %.1f to %.1f ps, mean %.1f ps, at %.1f ps of slew" \
+    $corner $count $low $high $average $slew]
+  return [list $low $average $high]
+}
+
+# Slew at the partition pins, late at SS and early at FF
+proc pin_slew {pins corner} {
+  set property [dict get {ss slew_max_rise ff slew_min_rise} $corner]
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin $property}]]
 }
 
 # ----------------------------------------------------------------------------

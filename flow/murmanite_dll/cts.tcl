@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
 source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
 
-lassign [partition_timing_views] partition_views partition_insertion
+set partition_views [lindex [partition_timing_views] 0]
 set input_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "scan"}]
 open_stage_corners $input_stage {ss ff} $partition_views
 apply_timing_context $::env(SDC)
@@ -69,9 +69,14 @@ set tap_net   [clock_run core_clk_trunk $trunk_buffer $entry_net $entry $tap \
 # Partition branch
 # ----------------------------------------------------------------------------
 
-# West and east pairs hang on one leaf each, midway between their pins, and
-# both leaves are reached through the same number of repeaters.
+# West and east pairs hang on one branch each, midway between their pins,
+# and both are reached through the same number of repeaters. Each pin then
+# gets a buffer of its own beside it, so that every net of the branch
+# drives buffers only and is routed on the clock layers. A net that ends
+# at a partition pin is a leaf to the global router, which took the shared
+# leaf of each side over 84 um of M2 to M4 with 112 to 166 ps of slew.
 set pair_net [clock_buffer core_clk_pairs $branch_buffer $tap_net {*}$tap]
+set pin_buffer_offset 1.0
 set sides [dict create west {} east {}]
 foreach iterm $partition_pins {
   set side [expr {[lindex [iterm_location $iterm] 0] < [lindex $tap 0] ? "west" : "east"}]
@@ -87,7 +92,33 @@ dict for {side pins} $sides {
   foreach iterm $pins {
     $iterm disconnect
   }
-  move_loads $pins [clock_run core_clk_pairs_$side $branch_buffer $pair_net $tap [dict get $leaves $side] $count]
+  set side_net [clock_run core_clk_pairs_$side $branch_buffer $pair_net $tap [dict get $leaves $side] $count]
+  foreach iterm $pins {
+    lassign [iterm_location $iterm] x y
+    set name core_clk_pairs_${side}_[[$iterm getInst] getName]
+    move_loads [list $iterm] [clock_buffer $name $branch_buffer $side_net $x [expr {$y + $pin_buffer_offset}]]
+  }
+}
+
+# The global router keeps a clock net on M6 and M7 only while every sink is
+# a buffer, so the stage stops on a branch net that reaches a block pin
+# over more than a few um. Such a net would be routed on the signal layers.
+set leaf_limit 5.0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match core_clk_* [[$output getInst] getName]]} {
+    continue
+  }
+  set far_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [cell_class [[[$iterm getInst] getMaster] getName]] ne "buffer"
+        && [run_length [iterm_location $output] [iterm_location $iterm] $leaf_limit] > 1} {
+      incr far_sinks
+    }
+  }
+  if {$far_sinks > 0} {
+    error "[$net getName] reaches $far_sinks block pins over more than $leaf_limit um"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -112,6 +143,10 @@ clock_tree_synthesis -clk_nets [list [$top_net getName] [$hclk_net getName]] \
   -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 
+set crossing_limit 10.0
+set splits [split_block_crossings clkbuf_* $crossing_limit]
+puts "block crossings: $splits tree nets split"
+
 # ----------------------------------------------------------------------------
 # Macro branch
 # ----------------------------------------------------------------------------
@@ -134,10 +169,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Partition insertion
+# ----------------------------------------------------------------------------
+
+set partition_pins_sta [lmap iterm $partition_pins {sta_pin $iterm}]
+set partition_flat [dict create]
+foreach corner {ss ff} {
+  dict set partition_flat $corner [partition_flat_insertion $corner [pin_slew $partition_pins_sta $corner]]
+}
+
+# ----------------------------------------------------------------------------
 # Branch delays
 # ----------------------------------------------------------------------------
 
-# The partitions' pins must lead the registers by the partition's own
+# The partitions' pins must lead the registers by the partition's flat
 # insertion at SS, and the SRAMs by one buffer stage at FF. A branch that
 # is late delays the register tree instead.
 set macro_lead   30.0
@@ -146,26 +191,30 @@ set stage_delay  [dict create ss 22.0 ff 11.0]
 
 set branches [dict create \
   registers [lmap iterm $register_pins {sta_pin $iterm}] \
-  pairs     [lmap iterm $partition_pins {sta_pin $iterm}] \
+  pairs     $partition_pins_sta \
   macros    [lmap iterm $macro_pins {sta_pin $iterm}]]
 
 for {set round 0} {$round < 4} {incr round} {
   set ss [branch_arrivals $branches ss]
   set ff [branch_arrivals $branches ff]
   set gaps [dict create \
-    pairs  [expr {([dict get $ss registers] - [dict get $partition_insertion ss] - [dict get $ss pairs]) / [dict get $stage_delay ss]}] \
+    pairs  [expr {([dict get $ss registers] - [lindex [dict get $partition_flat ss] 1] - [dict get $ss pairs]) / [dict get $stage_delay ss]}] \
     macros [expr {([dict get $ff registers] - $macro_lead - [dict get $ff macros]) / [dict get $stage_delay ff]}]]
   puts [format "branch round %d: registers %.1f ps at SS, pairs %.1f stages early, macros %.1f stages early" \
     $round [dict get $ss registers] [dict get $gaps pairs] [dict get $gaps macros]]
 
-  set late [tcl::mathfunc::min 0 {*}[dict values $gaps]]
+  # The other branches follow the register tree only by the stages that
+  # it actually gets. Counting a late branch that is not padded made the
+  # rounds alternate and cost the tree 25 ps of insertion.
+  set late   [tcl::mathfunc::min 0 {*}[dict values $gaps]]
+  set padded [expr {$late <= -0.5 ? int(ceil(-$late)) : 0}]
   set changed 0
-  if {$late <= -0.5} {
-    pad_branch core_clk_registers $delay_buffer [expr {int(ceil(-$late))}]
+  if {$padded > 0} {
+    pad_branch core_clk_registers $delay_buffer $padded
     set changed 1
   }
   dict for {branch gap} $gaps {
-    set count [expr {int(round($gap - $late))}]
+    set count [expr {int(round($gap + $padded))}]
     if {$count > 0} {
       pad_branch core_clk_$branch $delay_buffer $count
       set changed 1
@@ -180,7 +229,7 @@ for {set round 0} {$round < 4} {incr round} {
 detailed_placement
 fix_clock_buffers core_clk_*
 estimate_parasitics -placement
-report_clock_branches $branches $partition_insertion $report_dir/cts_tree_clock.txt
+report_clock_branches $branches $partition_flat $report_dir/cts_tree_clock.txt
 report_timing_state cts_tree
 
 # ----------------------------------------------------------------------------
@@ -217,7 +266,7 @@ connect_supplies
 set channel [open $report_dir/cts_hold_buffers.txt w]
 puts $channel "hold buffers $hold_buffers"
 close $channel
-report_clock_branches $branches $partition_insertion $report_dir/cts_clock.txt
+report_clock_branches $branches $partition_flat $report_dir/cts_clock.txt
 report_timing_state cts
 report_worst_slack -min -digits 1 > $report_dir/cts_hold.txt
 report_checks -path_delay min -group_path_count 1 -format end >> $report_dir/cts_hold.txt
