@@ -19,9 +19,10 @@ FORWARDED_CLOCKS_lane_pair := txclk_0 tx_data_0* txclk_1 tx_data_1*
 
 # The stage that each level's final stage opens. The partition is repaired
 # once more from its extracted parasitics and routed again (eco). The top's
-# eco stage swaps threshold flavours only and keeps its wiring. It runs on
-# demand until a whole sign-off run has passed its GDS: its first database
-# (R23) lost most of its wire segments to the extraction, since fixed.
+# eco stage swaps threshold flavours, adds hold buffers and routes only the
+# nets that they split. It runs on demand until a whole sign-off run has
+# passed its GDS: its first database (R23) lost most of its wire segments
+# to the extraction, since fixed.
 FINAL_FROM_lane_pair     := eco
 FINAL_FROM_murmanite_dll := route
 
@@ -57,10 +58,10 @@ $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/scan.stamp $(BACKEND_VIEWS_$(1))
 	$$(call update_stamp,$(BACKEND_COMMON) $(REPORT_COMMON) $(FLOW_DIR)/common/shift_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/cts.tcl $(call SDC_INPUTS,$(1)) $(call SDC_SHIFT,$(1)) $(BACKEND_VIEWS_$(1)) $(BUILD)/$(1)/scan.stamp)
 
 $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.stamp
-	$$(call update_stamp,$(BACKEND_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/route.tcl $(if $(wildcard $(FLOW_DIR)/$(1)/route_detail.tcl),$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/$(1)/route_detail.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/cts.stamp)
+	$$(call update_stamp,$(BACKEND_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/route_detail.tcl),$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/$(1)/route_detail.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/cts.stamp)
 
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.stamp
-	$$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/extract.tcl) $(BUILD)/$(1)/route.stamp)
+	$$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/extract.tcl $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$(FLOW_DIR)/$(1)/eco_route.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/route.stamp)
 
 $(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/$(FINAL_FROM_$(1)).stamp
 	$$(call update_stamp,$(BACKEND_COMMON) $(REPORT_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/final.tcl $(call SDC_SHIFT,$(1)) $(BUILD)/$(1)/$(FINAL_FROM_$(1)).stamp)
@@ -91,10 +92,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.odb
 	  || { tail -20 $(BUILD)/$(1)/route_detail.log; exit 1; })
 
 # The routed database is repaired once more from its extracted parasitics.
+# The top then repairs shift-mode hold and routes the nets that changed.
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/route.odb
 	$$($(1)_BACKEND_ENV) \
 	$(OPENROAD) $(FLOW_DIR)/$(1)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	$(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$$($(1)_BACKEND_ENV) SDC_SHIFT=$(call SDC_SHIFT,$(1)) \
+	$(OPENROAD) $(FLOW_DIR)/$(1)/eco_route.tcl > $(BUILD)/$(1)/eco_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eco_route.log; exit 1; })
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: \
     $(BUILD)/$(1)/final.stamp $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Top threshold-swap ECO on the routed database
+# eco.tcl  Top threshold swaps and hold buffers, routed database
 # ============================================================================
 
 # Cells on the setup paths that miss at SS, and the drivers of pins over the
@@ -7,11 +7,13 @@
 # and pins, so the routed wiring stands unchanged and the extracted
 # parasitics stay valid. The first ECO of this level (R20) inserted cells
 # and routed the block anew, which moved the clock nets and ended worse
-# than the routed database.
+# than the routed database. Hold misses that no swap can slow take buffers
+# here, and only the nets that they split are routed again (eco_route.tcl).
 
 source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
 source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
+source $::env(FLOW_DIR)/murmanite_dll/repair.tcl
 
 # Extraction rewrites the routed wires of its session in its own order, and
 # a database saved after it keeps that form: in R23 it held one wire
@@ -23,6 +25,11 @@ exec env EXTRACT_STAGE=route SPEF_OUT=$build_dir/eco.spef \
 set ::clock_tree_built 1
 set partition_views [lindex [partition_timing_views] 0]
 open_stage_corners route {ss ff} $partition_views
+apply_routing_layers $signal_layers $clock_layers $layer_adjustments
+
+# The placement estimate is set first, so that the nets the hold buffers
+# create are estimated, not counted as wires of no length (R20).
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/eco.spef
 }
@@ -229,6 +236,16 @@ dict for {name original} $slowed {
 puts "eco: [dict size $slowed] cells on RVT for hold, $restored restored for setup"
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# The misses left at FF end on partition pins behind registers or RVT cells
+# (R21), which no swap slows, so they take hold buffers. The nets that the
+# buffers split are routed in eco_route.tcl.
+partition_hold_clock
+hold_buffers_in_place $hold_margin
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -244,4 +261,4 @@ report_worst_slack -min -digits 1 > $report_dir/eco_hold.txt
 report_checks -path_delay min -group_path_count 1 -format end >> $report_dir/eco_hold.txt
 report_corner_slack eco
 report_cell_mix eco
-save_stage eco
+save_stage eco_repair

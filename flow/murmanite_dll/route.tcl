@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
 source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
+source $::env(FLOW_DIR)/murmanite_dll/repair.tcl
 
 set ::clock_tree_built 1
 set partition_views [lindex [partition_timing_views] 0]
@@ -34,10 +35,10 @@ report_macro_column_tracks groute {M2 M4 M6}
 
 # The SDC is read once the parasitics are in, because its port budgets take
 # their reference register from the arrivals it sees.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+apply_estimate_rc
 estimate_parasitics -global_routing
 apply_timing_context $::env(SDC)
+apply_estimate_rc
 set_propagated_clock [all_clocks]
 report_timing_state groute
 report_worst_slack -min -digits 1 > $report_dir/groute_hold.txt
@@ -55,32 +56,51 @@ if {$overflow > 0} {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Margins in ps and per cent. The forwarded clocks' data are left out,
-# because with both corners loaded their generated clocks mix the corners'
-# latencies.
-set repair_slew_margin  10
-set repair_cap_margin   10
-set repair_setup_margin 5
-set repair_hold_margin  5
+# The forwarded clocks' data are left out, because with both corners loaded
+# their generated clocks mix the corners' latencies.
 set_false_path -to [get_ports tx_data_*]
+partition_hold_clock
 
 set start [clock seconds]
 # repair_design skips nets that the case analysis or a tied input holds
 # constant, while sign-off still judges their slew (scan_mode reached its
 # gates at 1.6 ns in R13). The scan inputs are freed while it runs, and
-# the drivers still over 250 ps are upsized after it.
+# the drivers still over the upsize limit are upsized after it.
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -max_wire_length $repair_max_wire_length \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
-set_max_transition 250 [current_design]
+set_max_transition $upsize_slew_limit [current_design]
 eco_upsize_slew_drivers
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin
 puts "global route repair: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
+report_timing_state groute_repair_incremental
+
+# ----------------------------------------------------------------------------
+# Repair on a fresh global route
+# ----------------------------------------------------------------------------
+
+# The resizer updates its estimate net by net as it works. After R18's
+# repair it read +3.8 ps of setup at SS, where a fresh global route of the
+# same netlist read -88.0 ps (R29), so the block is routed again and
+# repaired once more on that estimate.
+set start [clock seconds]
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+report_timing_state groute_fresh
+report_corner_slack groute_fresh
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $repair_hold_margin
+puts "fresh global route repair: [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
 
 report_timing_state groute_repair
 report_corner_slack groute_repair
+report_checks -path_delay min -corner ff -to [get_pins u_pair*/*] -format full_clock_expanded \
+  > $report_dir/groute_repair_partition_hold.txt
 connect_supplies
 save_stage route_repair

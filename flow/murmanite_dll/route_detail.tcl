@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
 source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
+source $::env(FLOW_DIR)/murmanite_dll/repair.tcl
 
 set ::clock_tree_built 1
 set partition_views [lindex [partition_timing_views] 0]
@@ -24,6 +25,7 @@ if {[info exists ::env(SPEF)]} {
   }
 } else {
   global_route -congestion_iterations 50 -allow_congestion
+  apply_estimate_rc
   estimate_parasitics -global_routing
 }
 
@@ -33,14 +35,33 @@ if {[info exists ::env(SPEF)]} {
 
 # The functional session holds scan_in and scan_mode constant, so paths from
 # the scan inputs to the partitions' scan pins are timed only here.
-set stage       $::env(ROUTE_TO)
-set hold_margin 5
+set stage $::env(ROUTE_TO)
 apply_timing_context $::env(SDC_SHIFT)
+apply_estimate_rc
 set_propagated_clock [all_clocks]
+partition_hold_clock
 report_timing_state ${stage}_shift
 report_corner_slack ${stage}_shift
 
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here only on paths that shift mode alone times. A hold
+# buffer from a functional input port or to a functional output port also
+# lengthens its functional setup path, which this session does not see
+# (R22 lost 258 ps that way).
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to   $functional_outputs
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 

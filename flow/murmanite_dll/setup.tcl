@@ -69,3 +69,23 @@ set layer_adjustments   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set place_density       0.60
 set setup_margin        0
 set second_setup_margin 20
+
+# ----------------------------------------------------------------------------
+# Global route repair
+# ----------------------------------------------------------------------------
+
+# R29: extracted wire capacitance per um exceeds the kit's figure by these ratios.
+set estimate_cap_scale         {M2 1.07 M3 1.07 M4 1.05 M5 1.06 M6 1.12 M7 1.05}
+# R29: 163 of the 199 worst paths lost at most 10 ps from estimate to extraction.
+set repair_setup_margin        10
+# R29: routed nets over 100 um lost 10 to 26 ps of wire delay on average.
+set repair_max_wire_length     100
+# R29: slew rose by a median ratio of 1.28 from estimate to extraction (per cent).
+set repair_slew_margin         25
+set repair_cap_margin          10
+# R29: the 90th percentile slew ratio of 1.76 brings 180 ps to the 320 ps limit.
+set upsize_slew_limit          180
+set repair_hold_margin         5
+# R29: flat partition registers at FF sit 13 ps later than the view, added to the SDC's 8 ps.
+set partition_hold_uncertainty 21
+set shift_hold_margin          5

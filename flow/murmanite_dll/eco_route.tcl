@@ -1,0 +1,72 @@
+# ============================================================================
+# eco_route.tcl  Top shift-mode hold buffers and ECO routing
+# ============================================================================
+
+source $::env(FLOW_DIR)/murmanite_dll/setup.tcl
+source $::env(FLOW_DIR)/common/backend.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
+source $::env(FLOW_DIR)/murmanite_dll/repair.tcl
+
+set ::clock_tree_built 1
+set partition_views [lindex [partition_timing_views] 0]
+open_stage_corners eco_repair {ss ff} $partition_views
+apply_routing_layers $signal_layers $clock_layers $layer_adjustments
+
+# Nets that kept their wires carry the routed database's extraction, and
+# the nets split by hold buffers the placement estimate.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+
+# Only paths that shift mode alone times are repaired, as in route_detail.tcl.
+apply_timing_context $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+partition_hold_clock
+report_timing_state eco_shift
+report_corner_slack eco_shift
+
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to   $functional_outputs
+hold_buffers_in_place $shift_hold_margin
+report_corner_slack eco_shift_repair
+
+# ----------------------------------------------------------------------------
+# Routing of the split nets
+# ----------------------------------------------------------------------------
+
+# Global route plans every net again, and the detailed router keeps the
+# wires that are still in the database and routes the nets without any.
+# This step has not run on the top.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco route: $unrouted nets without wires"
+
+global_route -congestion_iterations 50 -allow_congestion
+eco_route $report_dir eco
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+connect_supplies
+save_stage eco
