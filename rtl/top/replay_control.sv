@@ -9,11 +9,13 @@ module replay_control
   input  logic              rst_n,
   input  logic [1:0]        port_mode,
   input  logic [7:0][1:0]   dl_state,
+  input  logic [7:0]        lt_l0,
   input  logic [15:0]       cfg_replay_timeout,
 
   // chunks leaving the LCRC pipeline
   input  logic              c_valid,
   input  logic [2:0]        c_port,
+  input  logic              c_valid_ahead,
   input  logic [2:0]        c_port_ahead,
   input  logic              c_sop,
   input  logic              c_eop,
@@ -47,6 +49,8 @@ module replay_control
   // read scheduling, three cycles ahead of the framer
   input  logic              send_ahead,
   input  logic [2:0]        send_ahead_port,
+  input  logic              send_next,
+  input  logic [2:0]        send_next_port,
 
   // retry buffer
   output logic              wr_en,
@@ -55,6 +59,10 @@ module replay_control
   output logic              rd_en,
   output logic [9:0]        rd_addr,
   output logic [2:0]        rd_port,
+  output logic              wr_en_next,
+  output logic [9:0]        wr_addr_next,
+  output logic              rd_en_next,
+  output logic [9:0]        rd_addr_next,
 
   // sequence table
   output logic              start_valid,
@@ -151,23 +159,36 @@ module replay_control
   // enables start from a register.
   logic [9:0] write_ptr_ahead;
   logic [9:0] write_ptr_after;
+  logic [9:0] write_ptr_load;
 
   assign write_ptr_after = (c_eop && c_nullify) ? (c_sop ? write_ptr_ahead : write_start[c_port])
                                                 : advance(write_ptr_ahead, region_mask);
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     if (!rst_n || port_flush[c_port_ahead]) begin
-      write_ptr_ahead <= 10'd0;
+      write_ptr_load = 10'd0;
     end else if (wr_en && (c_port == c_port_ahead)) begin
-      write_ptr_ahead <= write_ptr_after;
+      write_ptr_load = write_ptr_after;
     end else begin
-      write_ptr_ahead <= write_ptr[c_port_ahead];
+      write_ptr_load = write_ptr[c_port_ahead];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_ptr_ahead <= write_ptr_load;
   end
 
   assign wr_en   = c_valid && !port_flush[c_port];
   assign wr_addr = region_base(port_mode, c_port) | write_ptr_ahead;
   assign wr_data = c_data;
+
+  // write of the next cycle, for the bank registers
+  // A port is flushed in the cycle after lt_l0 falls, because dl_state
+  // returns to DL_INACTIVE then, so lt_l0 stands in for the flush here.
+  // port_mode is not taken a cycle early. It changes only while every port
+  // is flushed, when no bank is enabled.
+  assign wr_en_next   = rst_n && c_valid_ahead && lt_l0[c_port_ahead];
+  assign wr_addr_next = region_base(port_mode, c_port_ahead) | write_ptr_load;
 
   assign start_valid = wr_en && c_sop;
   assign start_port  = c_port;
@@ -335,6 +356,7 @@ module replay_control
   logic [7:0] unacked;
   logic [1:0] replay_base [8];
   logic [7:0] timer_over;
+  logic [7:0] drain_ready;
 
   // A Nak that arrives while a replay is being sent is kept and answered by
   // a new replay as soon as that one ends, because the partner drops every
@@ -348,6 +370,7 @@ module replay_control
       nak_hit[p]      = ack_in_range && ack_nak && (int'(ack_port) == p);
       replay_done[p]  = (state[p] == REPLAY_ACTIVE) && (read_next[p] == read_end[p]) && framer_closed[p];
       purge_idle[p]   = !purge_pending[p] && !(result_valid && (int'(result_port) == p));
+      drain_ready[p]  = !port_in_flight[p] && sequencer_idle[p] && framer_closed[p] && purge_idle[p];
       start_replay[p] = ((state[p] == REPLAY_IDLE) && (timeout_hit[p] || nak_hit[p]))
                      || (replay_done[p] && (replay_again[p] || nak_hit[p]));
       replay_base[p]  = (ack_progress && (int'(ack_port) == p)) ? 2'd0 : replay_num[p];
@@ -357,7 +380,6 @@ module replay_control
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!rst_n || port_flush[p]) begin
-        state[p]         <= REPLAY_IDLE;
         write_ptr[p]     <= 10'd0;
         write_start[p]   <= 10'd0;
         write_seq[p]     <= 12'd0;
@@ -365,9 +387,7 @@ module replay_control
         free_ptr[p]      <= 10'd0;
         sent_ptr[p]      <= 10'd0;
         sent_start[p]    <= 10'd0;
-        read_issue[p]    <= 10'd0;
         read_next[p]     <= 10'd0;
-        read_end[p]      <= 10'd0;
         acked_seq[p]     <= 12'hFFF;
         replay_num[p]    <= 2'd0;
         replay_timer[p]  <= 16'd0;
@@ -432,52 +452,104 @@ module replay_control
         case (state[p])
           REPLAY_IDLE: begin
             if (start_replay[p]) begin
-              state[p]      <= REPLAY_DRAIN;
               replay_num[p] <= replay_base[p] + 2'd1;
             end
           end
           REPLAY_DRAIN: begin
             // A Nak's replay waits until its own purge has moved the free
             // pointer, so it starts at the oldest TLP still unacknowledged.
-            if (!port_in_flight[p] && sequencer_idle[p] && framer_closed[p] && purge_idle[p]) begin
-              if (free_ptr[p] == sent_ptr[p]) begin
-                state[p] <= REPLAY_IDLE;
-              end else begin
-                state[p] <= REPLAY_ACTIVE;
-              end
-              read_issue[p] <= free_ptr[p];
-              read_next[p]  <= free_ptr[p];
-              read_end[p]   <= sent_ptr[p];
+            if (drain_ready[p]) begin
+              read_next[p] <= free_ptr[p];
             end
           end
           REPLAY_ACTIVE: begin
             if (start_replay[p]) begin
-              state[p]        <= REPLAY_DRAIN;
               replay_num[p]   <= replay_base[p] + 2'd1;
               replay_again[p] <= 1'b0;
-            end else if (replay_done[p]) begin
-              state[p] <= REPLAY_IDLE;
-            end else if (nak_hit[p]) begin
+            end else if (!replay_done[p] && nak_hit[p]) begin
               replay_again[p] <= 1'b1;
             end
           end
-          default: begin
-            state[p] <= REPLAY_IDLE;
-          end
+          default: ;
         endcase
 
-        if (send_ahead && issue_ready[p] && (int'(send_ahead_port) == p)) begin
-          read_issue[p] <= issue_step[p];
-        end
         if (replay_take && (int'(replay_take_port) == p)) begin
           read_next[p] <= next_step;
-        end
-        if (replay_restart && (int'(replay_restart_port) == p)) begin
-          read_issue[p] <= read_next[p];
         end
       end
     end
   end
+
+  // ==========================================================================
+  // Replay state and read pointers of the next cycle
+  // ==========================================================================
+
+  // These are kept apart from the other per-port state, so that the read of
+  // the next slot can be registered at each retry bank.
+  replay_state_t state_next      [8];
+  logic [9:0]    read_issue_next [8];
+  logic [9:0]    read_end_next   [8];
+  logic [7:0]    issue_ready_next;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      state_next[p]      = state[p];
+      read_issue_next[p] = read_issue[p];
+      read_end_next[p]   = read_end[p];
+      if (!rst_n || port_flush[p]) begin
+        state_next[p]      = REPLAY_IDLE;
+        read_issue_next[p] = 10'd0;
+        read_end_next[p]   = 10'd0;
+      end else begin
+        case (state[p])
+          REPLAY_IDLE: begin
+            if (start_replay[p]) begin
+              state_next[p] = REPLAY_DRAIN;
+            end
+          end
+          REPLAY_DRAIN: begin
+            if (drain_ready[p]) begin
+              if (free_ptr[p] == sent_ptr[p]) begin
+                state_next[p] = REPLAY_IDLE;
+              end else begin
+                state_next[p] = REPLAY_ACTIVE;
+              end
+              read_issue_next[p] = free_ptr[p];
+              read_end_next[p]   = sent_ptr[p];
+            end
+          end
+          REPLAY_ACTIVE: begin
+            if (start_replay[p]) begin
+              state_next[p] = REPLAY_DRAIN;
+            end else if (replay_done[p]) begin
+              state_next[p] = REPLAY_IDLE;
+            end
+          end
+          default: begin
+            state_next[p] = REPLAY_IDLE;
+          end
+        endcase
+        if (send_ahead && issue_ready[p] && (int'(send_ahead_port) == p)) begin
+          read_issue_next[p] = issue_step[p];
+        end
+        if (replay_restart && (int'(replay_restart_port) == p)) begin
+          read_issue_next[p] = read_next[p];
+        end
+      end
+      issue_ready_next[p] = (state_next[p] == REPLAY_ACTIVE) && (read_issue_next[p] != read_end_next[p]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      state[p]      <= state_next[p];
+      read_issue[p] <= read_issue_next[p];
+      read_end[p]   <= read_end_next[p];
+    end
+  end
+
+  assign rd_en_next   = send_next && issue_ready_next[send_next_port];
+  assign rd_addr_next = region_base(port_mode, send_next_port) | read_issue_next[send_next_port];
 
   // ==========================================================================
   // New TLPs wait at a TLP boundary

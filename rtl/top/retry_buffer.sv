@@ -6,12 +6,16 @@ module retry_buffer (
   input  logic         core_clk,
   input  logic         rst_n,
 
-  // write of a new chunk
-  input  logic         wr_en,
-  input  logic [9:0]   wr_addr,
+  // write and read of the next cycle, for the bank registers
+  input  logic         wr_en_next,
+  input  logic [9:0]   wr_addr_next,
+  input  logic         rd_en_next,
+  input  logic [9:0]   rd_addr_next,
+
+  // write data of a new chunk
   input  logic [255:0] wr_data,
 
-  // read for replay
+  // read for replay, in the cycle of the bank access
   input  logic         rd_en,
   input  logic [9:0]   rd_addr,
   input  logic [2:0]   rd_port,
@@ -29,20 +33,33 @@ module retry_buffer (
 
   // Banks 0 and 1 form pair 0, banks 2 and 3 pair 1. Each pair shares one
   // write data bus and one registered read mux in its channel.
-  logic [3:0]       bank_ce;
-  logic [3:0]       bank_we;
-  logic [3:0][7:0]  bank_addr;
+  logic [3:0]        bank_ce_next;
+  logic [3:0]        bank_we_next;
+  logic [3:0][7:0]   bank_addr_next;
+  logic [3:0]        bank_ce;
+  logic [3:0]        bank_we;
+  logic [3:0][7:0]   bank_addr;
   logic [3:0][255:0] bank_rdata;
   logic [1:0][255:0] pair_wdata;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_we[b]   = wr_en && (wr_addr[9:8] == 2'(b));
-      bank_ce[b]   = bank_we[b] || (rd_en && (rd_addr[9:8] == 2'(b)));
-      bank_addr[b] = bank_we[b] ? wr_addr[7:0] : rd_addr[7:0];
+      bank_we_next[b]   = wr_en_next && (wr_addr_next[9:8] == 2'(b));
+      bank_ce_next[b]   = bank_we_next[b] || (rd_en_next && (rd_addr_next[9:8] == 2'(b)));
+      bank_addr_next[b] = bank_we_next[b] ? wr_addr_next[7:0] : rd_addr_next[7:0];
     end
     pair_wdata[0] = wr_data;
     pair_wdata[1] = wr_data;
+  end
+
+  // bank registers
+  // Each bank has its own copy of its enables and address, decoded a cycle
+  // early, so the wire across the top band ends at a register and only a
+  // short wire is left in front of the macro, which is clocked early.
+  always_ff @(posedge core_clk) begin
+    bank_ce   <= bank_ce_next;
+    bank_we   <= bank_we_next;
+    bank_addr <= bank_addr_next;
   end
 
   mem_retry_bank u_retry_bank0 (

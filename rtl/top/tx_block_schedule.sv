@@ -12,9 +12,11 @@ module tx_block_schedule
   input  logic [7:0][2:0]  lt_tx_os,
   input  logic [9:0]       cfg_skp_interval,
 
-  // port of the framer slot three cycles ahead
+  // port of the framer slot three cycles ahead, and of the slot after it
   input  logic [2:0]       ahead_port,
   output logic             send_ahead,
+  input  logic [2:0]       next_port,
+  output logic             send_next,
 
   // framer slot, delayed to the framer cycle
   output logic             f_send,
@@ -212,11 +214,51 @@ module tx_block_schedule
   assign mark_here  = port_mark_here[ahead_port];
   assign room       = port_room[ahead_port];
 
+  // send decision of the next slot
+  // The lane buffer model and the stream flag are stepped here, so that the
+  // decision of the slot after this one can be registered at each retry bank.
+  logic [4:0]  fill_next    [8];
+  logic [7:0]  stream_write_next;
+  logic [7:0]  port_send_next;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n) begin
+        fill_next[p]         = 5'd0;
+        stream_write_next[p] = 1'b0;
+      end else begin
+
+        // lane buffer model: N words enter per beat, one leaves per data cycle
+        fill_next[p] = fill[p]
+                     + ((ahead_here[p] && port_send[p]) ? ports : 5'd0)
+                     - {4'd0, (data_block[p] && (frame_cycle != 7'd64) && (fill[p] != 5'd0))};
+
+        // written stream, from the start decision to the exit mark
+        if (decide_enter[p]) begin
+          stream_write_next[p] = 1'b1;
+        end else if (mark_pop[p] && mark_exit[p]) begin
+          stream_write_next[p] = 1'b0;
+        end else begin
+          stream_write_next[p] = stream_write[p];
+        end
+      end
+      port_send_next[p] = stream_write_next[p] && ({1'b0, fill_next[p]} <= {1'b0, ports});
+    end
+  end
+
+  assign send_next = port_send_next[next_port];
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      fill[p]         <= fill_next[p];
+      stream_write[p] <= stream_write_next[p];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!rst_n) begin
         stream_decided[p] <= 1'b0;
-        stream_write[p]   <= 1'b0;
         in_stream[p]      <= 1'b0;
         data_block[p]     <= 1'b0;
         change_pending[p] <= 1'b0;
@@ -231,17 +273,11 @@ module tx_block_schedule
         data_since_os[p]  <= 2'd0;
         sched_dw[p]       <= 12'd0;
         written_dw[p]     <= 12'd0;
-        fill[p]           <= 5'd0;
         block_type[p]     <= OS_EIOS;
         last_os[p]        <= OS_EIOS;
         ts_count[p]       <= 5'd0;
         eieos_due[p]      <= 1'b1;
       end else begin
-
-        // lane buffer model: N words enter per beat, one leaves per data cycle
-        fill[p] <= fill[p]
-                 + ((ahead_here[p] && port_send[p]) ? ports : 5'd0)
-                 - {4'd0, (data_block[p] && (frame_cycle != 7'd64) && (fill[p] != 5'd0))};
 
         // written stream
         // The distance of each mark from the written stream is kept as a
@@ -256,9 +292,6 @@ module tx_block_schedule
           mark_exit[p]   <= later_exit[p];
           mark_distance[p] <= later_distance[p] - written_step[p];
           later_valid[p] <= 1'b0;
-          if (mark_exit[p]) begin
-            stream_write[p] <= 1'b0;
-          end
         end
         if (mark_push[p]) begin
           if (!mark_valid[p] || (mark_pop[p] && !later_valid[p])) begin
@@ -294,7 +327,6 @@ module tx_block_schedule
         end
         if (decide_enter[p]) begin
           stream_decided[p] <= 1'b1;
-          stream_write[p]   <= 1'b1;
           change_pending[p] <= 1'b1;
           change_enter[p]   <= 1'b1;
           change_block[p]   <= block_decide;

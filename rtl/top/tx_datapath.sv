@@ -229,6 +229,7 @@ module tx_datapath
     .ev_tx_proto_err   (ev_tx_proto_err)
   );
 
+  logic         r_valid;
   logic [2:0]   r_port;
   logic         c_valid;
   logic [2:0]   c_port;
@@ -255,6 +256,7 @@ module tx_datapath
     .s_seq      (s_seq),
     .s_stp      (s_stp),
     .s_data     (s_data),
+    .r_valid    (r_valid),
     .r_port     (r_port),
     .c_valid    (c_valid),
     .c_port     (c_port),
@@ -272,12 +274,17 @@ module tx_datapath
   // ==========================================================================
 
   logic         send_ahead;
+  logic         send_next;
   logic         wr_en;
   logic [9:0]   wr_addr;
   logic [255:0] wr_data;
   logic         rd_en;
   logic [9:0]   rd_addr;
   logic [2:0]   rd_port;
+  logic         wr_en_next;
+  logic [9:0]   wr_addr_next;
+  logic         rd_en_next;
+  logic [9:0]   rd_addr_next;
   logic         rd_valid;
   logic [2:0]   rd_tag_port;
   logic [9:0]   rd_tag_addr;
@@ -307,9 +314,11 @@ module tx_datapath
     .rst_n                 (rst_n),
     .port_mode             (port_mode),
     .dl_state              (dl_state),
+    .lt_l0                 (lt_l0),
     .cfg_replay_timeout    (cfg_replay_timeout),
     .c_valid               (c_valid),
     .c_port                (c_port),
+    .c_valid_ahead         (r_valid),
     .c_port_ahead          (r_port),
     .c_sop                 (c_sop),
     .c_eop                 (c_eop),
@@ -335,12 +344,18 @@ module tx_datapath
     .replay_restart_port   (c_port),
     .send_ahead            (send_ahead),
     .send_ahead_port       (s_port),
+    .send_next             (send_next),
+    .send_next_port        (i_port),
     .wr_en                 (wr_en),
     .wr_addr               (wr_addr),
     .wr_data               (wr_data),
     .rd_en                 (rd_en),
     .rd_addr               (rd_addr),
     .rd_port               (rd_port),
+    .wr_en_next            (wr_en_next),
+    .wr_addr_next          (wr_addr_next),
+    .rd_en_next            (rd_en_next),
+    .rd_addr_next          (rd_addr_next),
     .start_valid           (start_valid),
     .start_port            (start_port),
     .start_seq             (start_seq),
@@ -364,18 +379,20 @@ module tx_datapath
   );
 
   retry_buffer u_retry_buffer (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .wr_en       (wr_en),
-    .wr_addr     (wr_addr),
-    .wr_data     (wr_data),
-    .rd_en       (rd_en),
-    .rd_addr     (rd_addr),
-    .rd_port     (rd_port),
-    .rd_valid    (rd_valid),
-    .rd_tag_port (rd_tag_port),
-    .rd_tag_addr (rd_tag_addr),
-    .rd_data     (rd_data)
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .wr_en_next   (wr_en_next),
+    .wr_addr_next (wr_addr_next),
+    .rd_en_next   (rd_en_next),
+    .rd_addr_next (rd_addr_next),
+    .wr_data      (wr_data),
+    .rd_en        (rd_en),
+    .rd_addr      (rd_addr),
+    .rd_port      (rd_port),
+    .rd_valid     (rd_valid),
+    .rd_tag_port  (rd_tag_port),
+    .rd_tag_addr  (rd_tag_addr),
+    .rd_data      (rd_data)
   );
 
   seq_table u_seq_table_unit (
@@ -453,6 +470,8 @@ module tx_datapath
     .cfg_skp_interval (cfg_skp_interval),
     .ahead_port       (s_port),
     .send_ahead       (send_ahead),
+    .next_port        (i_port),
+    .send_next        (send_next),
     .f_send           (f_send),
     .f_mark_here      (f_mark_here),
     .f_room           (f_room),

@@ -22,7 +22,8 @@ module tx_lcrc (
   input  logic [31:0]  s_stp,
   input  logic [255:0] s_data,
 
-  // port of the item that reaches the chunk register next
+  // item that reaches the chunk register next
+  output logic         r_valid,
   output logic [2:0]   r_port,
 
   // link-form chunk
@@ -300,7 +301,8 @@ module tx_lcrc (
     q_data     <= d_data;
   end
 
-  assign r_port = q_port;
+  assign r_valid = q_valid;
+  assign r_port  = q_port;
 
   // ==========================================================================
   // Stage C: correction and link form
