@@ -376,7 +376,10 @@ are missing or have other ports. The macros are listed below.
 
 The two banks of each retry pair share one write bus and one read mux in the
 pair's channel, ahead of the output register, so only 256 read and about 270
-write signals leave a pair. The retry read data is registered at the pair's
+write signals leave a pair. Each bank has its own register for its enable,
+write enable and address, loaded with the decode of the next cycle's request,
+so that the wire across the top band ends at a register and not at the early
+clocked macro pin. The retry read data is registered at the pair's
 output and again at the framing mux. The macros have only a typical timing
 view, so they carry a 10% derate, and every figure that rests on them is an
 estimate.
