@@ -53,8 +53,6 @@ module replay_control
   input  logic [2:0]        send_next_port,
 
   // retry buffer
-  output logic              wr_en,
-  output logic [9:0]        wr_addr,
   output logic [255:0]      wr_data,
   output logic              rd_en,
   output logic [9:0]        rd_addr,
@@ -157,6 +155,7 @@ module replay_control
   // The write pointer of the next chunk's port is selected a cycle ahead,
   // with this cycle's own write forwarded, so the macro address and bank
   // enables start from a register.
+  logic       wr_en;
   logic [9:0] write_ptr_ahead;
   logic [9:0] write_ptr_after;
   logic [9:0] write_ptr_load;
@@ -179,7 +178,6 @@ module replay_control
   end
 
   assign wr_en   = c_valid && !port_flush[c_port];
-  assign wr_addr = region_base(port_mode, c_port) | write_ptr_ahead;
   assign wr_data = c_data;
 
   // write of the next cycle, for the bank registers
@@ -487,17 +485,19 @@ module replay_control
   // These are kept apart from the other per-port state, so that the read of
   // the next slot can be registered at each retry bank.
   replay_state_t state_next      [8];
+  logic [9:0]    read_issue_held [8];
   logic [9:0]    read_issue_next [8];
   logic [9:0]    read_end_next   [8];
-  logic [7:0]    issue_ready_next;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       state_next[p]      = state[p];
+      read_issue_held[p] = read_issue[p];
       read_issue_next[p] = read_issue[p];
       read_end_next[p]   = read_end[p];
       if (!rst_n || port_flush[p]) begin
         state_next[p]      = REPLAY_IDLE;
+        read_issue_held[p] = 10'd0;
         read_issue_next[p] = 10'd0;
         read_end_next[p]   = 10'd0;
       end else begin
@@ -514,7 +514,7 @@ module replay_control
               end else begin
                 state_next[p] = REPLAY_ACTIVE;
               end
-              read_issue_next[p] = free_ptr[p];
+              read_issue_held[p] = free_ptr[p];
               read_end_next[p]   = sent_ptr[p];
             end
           end
@@ -529,6 +529,7 @@ module replay_control
             state_next[p] = REPLAY_IDLE;
           end
         endcase
+        read_issue_next[p] = read_issue_held[p];
         if (send_ahead && issue_ready[p] && (int'(send_ahead_port) == p)) begin
           read_issue_next[p] = issue_step[p];
         end
@@ -536,7 +537,6 @@ module replay_control
           read_issue_next[p] = read_next[p];
         end
       end
-      issue_ready_next[p] = (state_next[p] == REPLAY_ACTIVE) && (read_issue_next[p] != read_end_next[p]);
     end
   end
 
@@ -548,8 +548,44 @@ module replay_control
     end
   end
 
-  assign rd_en_next   = send_next && issue_ready_next[send_next_port];
-  assign rd_addr_next = region_base(port_mode, send_next_port) | read_issue_next[send_next_port];
+  // read of the next slot, for the bank registers
+  // The framer's restart and this slot's read step arrive late in the cycle.
+  // The request is therefore formed for each pointer that the next slot's
+  // port can take, and those two terms only select among the results.
+  logic       slot_live;
+  logic       slot_active;
+  logic       slot_stepped;
+  logic       slot_restarted;
+  logic [9:0] slot_end;
+  logic       ready_if_held;
+  logic       ready_if_stepped;
+  logic       ready_if_restarted;
+  logic [9:0] slot_issue;
+
+  assign slot_live      = rst_n && !port_flush[send_next_port];
+  assign slot_active    = (state_next[send_next_port] == REPLAY_ACTIVE);
+  assign slot_end       = read_end_next[send_next_port];
+  assign slot_stepped   = slot_live && issue_ready[send_next_port] && send_ahead && (send_ahead_port == send_next_port);
+  assign slot_restarted = slot_live && replay_restart && (replay_restart_port == send_next_port);
+
+  assign ready_if_held      = slot_active && (read_issue_held[send_next_port] != slot_end);
+  assign ready_if_stepped   = slot_active && (issue_step[send_next_port] != slot_end);
+  assign ready_if_restarted = slot_active && (read_next[send_next_port] != slot_end);
+
+  always_comb begin
+    if (slot_restarted) begin
+      rd_en_next = send_next && ready_if_restarted;
+      slot_issue = read_next[send_next_port];
+    end else if (slot_stepped) begin
+      rd_en_next = send_next && ready_if_stepped;
+      slot_issue = issue_step[send_next_port];
+    end else begin
+      rd_en_next = send_next && ready_if_held;
+      slot_issue = read_issue_held[send_next_port];
+    end
+  end
+
+  assign rd_addr_next = region_base(port_mode, send_next_port) | slot_issue;
 
   // ==========================================================================
   // New TLPs wait at a TLP boundary

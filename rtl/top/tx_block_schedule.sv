@@ -217,21 +217,23 @@ module tx_block_schedule
   // send decision of the next slot
   // The lane buffer model and the stream flag are stepped here, so that the
   // decision of the slot after this one can be registered at each retry bank.
+  logic [7:0]  lane_drain;
   logic [4:0]  fill_next    [8];
   logic [7:0]  stream_write_next;
+  logic [7:0]  fits_if_sent;
+  logic [7:0]  fits_if_held;
   logic [7:0]  port_send_next;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
+      lane_drain[p] = data_block[p] && (frame_cycle != 7'd64) && (fill[p] != 5'd0);
       if (!rst_n) begin
         fill_next[p]         = 5'd0;
         stream_write_next[p] = 1'b0;
       end else begin
 
         // lane buffer model: N words enter per beat, one leaves per data cycle
-        fill_next[p] = fill[p]
-                     + ((ahead_here[p] && port_send[p]) ? ports : 5'd0)
-                     - {4'd0, (data_block[p] && (frame_cycle != 7'd64) && (fill[p] != 5'd0))};
+        fill_next[p] = fill[p] + ((ahead_here[p] && port_send[p]) ? ports : 5'd0) - {4'd0, lane_drain[p]};
 
         // written stream, from the start decision to the exit mark
         if (decide_enter[p]) begin
@@ -242,7 +244,14 @@ module tx_block_schedule
           stream_write_next[p] = stream_write[p];
         end
       end
-      port_send_next[p] = stream_write_next[p] && ({1'b0, fill_next[p]} <= {1'b0, ports});
+
+      // The room check of the next fill is made on the present fill for both
+      // outcomes of this slot, which keeps the adder off the path to the
+      // retry banks. A sent beat leaves room only if the lane buffer empties.
+      fits_if_sent[p]   = (fill[p] == 5'd0) || ((fill[p] == 5'd1) && lane_drain[p]);
+      fits_if_held[p]   = ({1'b0, fill[p]} <= {1'b0, ports})
+                       || (({1'b0, fill[p]} == ({1'b0, ports} + 6'd1)) && lane_drain[p]);
+      port_send_next[p] = stream_write_next[p] && ((ahead_here[p] && port_send[p]) ? fits_if_sent[p] : fits_if_held[p]);
     end
   end
 

@@ -275,8 +275,6 @@ module tx_datapath
 
   logic         send_ahead;
   logic         send_next;
-  logic         wr_en;
-  logic [9:0]   wr_addr;
   logic [255:0] wr_data;
   logic         rd_en;
   logic [9:0]   rd_addr;
@@ -346,8 +344,6 @@ module tx_datapath
     .send_ahead_port       (s_port),
     .send_next             (send_next),
     .send_next_port        (i_port),
-    .wr_en                 (wr_en),
-    .wr_addr               (wr_addr),
     .wr_data               (wr_data),
     .rd_en                 (rd_en),
     .rd_addr               (rd_addr),
