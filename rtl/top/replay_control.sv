@@ -551,7 +551,9 @@ module replay_control
   // read of the next slot, for the bank registers
   // The framer's restart and this slot's read step arrive late in the cycle.
   // The request is therefore formed for each pointer that the next slot's
-  // port can take, and those two terms only select among the results.
+  // port can take, and those two terms only select among the results. The
+  // enable is selected in AND-OR form because synthesis merges the three
+  // compares into one behind a mux when the selection is a mux.
   logic       slot_live;
   logic       slot_active;
   logic       slot_stepped;
@@ -572,15 +574,16 @@ module replay_control
   assign ready_if_stepped   = slot_active && (issue_step[send_next_port] != slot_end);
   assign ready_if_restarted = slot_active && (read_next[send_next_port] != slot_end);
 
+  assign rd_en_next = send_next && ((slot_restarted && ready_if_restarted)
+                                 || (!slot_restarted && slot_stepped && ready_if_stepped)
+                                 || (!slot_restarted && !slot_stepped && ready_if_held));
+
   always_comb begin
     if (slot_restarted) begin
-      rd_en_next = send_next && ready_if_restarted;
       slot_issue = read_next[send_next_port];
     end else if (slot_stepped) begin
-      rd_en_next = send_next && ready_if_stepped;
       slot_issue = issue_step[send_next_port];
     end else begin
-      rd_en_next = send_next && ready_if_held;
       slot_issue = read_issue_held[send_next_port];
     end
   end
