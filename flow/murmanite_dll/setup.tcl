@@ -93,7 +93,7 @@ set estimate_cap_scale         {M2 1.07 M3 1.07 M4 1.05 M5 1.06 M6 1.12 M7 1.05}
 set repair_setup_margin        10
 # R29: routed nets over 100 um lost 10 to 26 ps of wire delay on average.
 set repair_max_wire_length     100
-# R29: slew rose by a median ratio of 1.28 from estimate to extraction (per cent).
+# R29: slew rose by a median of 28% from estimate to extraction.
 set repair_slew_margin         25
 set repair_cap_margin          10
 # R29: the 90th percentile slew ratio of 1.76 brings 180 ps to the 320 ps limit.
