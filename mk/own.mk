@@ -26,6 +26,7 @@ LANE_SPEF_ff  ?= $(OWN_BUILD)/placed/lane_pair.spef
 TOP_SPEF_ss   ?= $(OWN_BUILD)/placed/murmanite_dll.spef
 TOP_SPEF_ff   ?= $(OWN_BUILD)/placed/murmanite_dll.spef
 FLAT_CLOCKS   ?= ideal
+LANE_TABLE    ?= $(OWN_BUILD)/placed/lane_table.csv
 else
 LANE_ODB      ?= $(BUILD)/lane_pair/final.odb
 TOP_ODB       ?= $(BUILD)/murmanite_dll/final.odb
@@ -36,6 +37,7 @@ LANE_SPEF_ff  ?= $(BUILD)/lane_pair/final.spef
 TOP_SPEF_ss   ?= $(BUILD)/murmanite_dll/final.spef
 TOP_SPEF_ff   ?= $(BUILD)/murmanite_dll/final.spef
 FLAT_CLOCKS   ?= propagated
+LANE_TABLE    ?= $(RUNS)/lane_table.csv
 endif
 
 # One OpenSTA session: script, mode, corner, clocks, log. The result lines
@@ -90,9 +92,14 @@ own-clocks: $(OWN_CORNERS:%=$(OWN_BUILD)/lane_table_%.csv)
 	  grep -q '^PASS  clocks' $(OWN_BUILD)/clocks_$$corner.log || status=1; \
 	done; exit $$status
 
+# The merged table is written even when a lane misses a limit, and the
+# target then fails. A corner whose session stopped leaves no table, which
+# fails the merge.
+LANE_INPUTS = $(sort $(TOP_NETLIST) $(LANE_NETLIST) $(foreach corner,$(OWN_CORNERS),$(TOP_SPEF_$(corner)) $(LANE_SPEF_$(corner))))
+
 own-lane-table: $(OWN_CORNERS:%=$(OWN_BUILD)/lane_table_%.csv)
-	{ head -1 $<; for table in $^; do tail -n +2 $$table; done; } > $(OWN_BUILD)/lane_table.csv
-	@echo "lane table: $(OWN_BUILD)/lane_table.csv"
+	@$(PYTHON) scripts/timing/lane_table.py --target own-lane-table --out $(LANE_TABLE) \
+	  $(addprefix --input ,$(LANE_INPUTS)) $(foreach corner,$(OWN_CORNERS),--table $(corner)=$(OWN_BUILD)/lane_table_$(corner).csv)
 
 # ----------------------------------------------------------------------------
 # Utilization and SLVT share
@@ -115,7 +122,8 @@ own-util-%:
 # The small case plants a slow net before lane 0's launch flops, which also
 # crosses into a lane 1 flop, and a slow branch to one lane 0 capture flop.
 # Lane 0 of every copy must fail and lane 1 must pass, which shows that each
-# copy's parasitics were read.
+# copy's parasitics were read. A slow top net on rxclk_5 alone must fail
+# lane 5's insertion in the lane table, which is counted from the port.
 OWN_SELFTEST := $(OWN_BUILD)/selftest
 OWN_MINI     := $(OWN_SELFTEST)/mini
 OWN_CASE_ENV := FLOW_DIR=$(FLOW_DIR) CORNER=ss MODE=func CLOCKS=propagated OUT_DIR=$(OWN_SELFTEST) \
@@ -143,6 +151,19 @@ own-selftest:
 	    echo "selftest: the slow capture branch was caught in every copy"; \
 	  else \
 	    echo "selftest: the slow capture branch was not caught in every copy"; exit 1; \
+	  fi
+
+	@$(OWN_CASE_ENV) TOP_SPEF=$(OWN_MINI)/murmanite_dll_slow_port.spef OUT_DIR=$(OWN_SELFTEST)/slow_port \
+	  $(STA) scripts/timing/clocks.tcl > $(OWN_SELFTEST)/slow_port.log 2>&1; \
+	  $(PYTHON) scripts/timing/lane_table.py --target own-selftest --out $(OWN_SELFTEST)/slow_port/lane_table.csv \
+	    --input $(OWN_MINI)/murmanite_dll_slow_port.spef --table ss=$(OWN_SELFTEST)/slow_port/lane_table_ss.csv \
+	    > $(OWN_SELFTEST)/slow_port_table.log 2>&1; \
+	  status=$$?; grep 'rxclk_insertion' $(OWN_SELFTEST)/slow_port_table.log; \
+	  if [ $$status -ne 0 ] && grep -q '^5,ss,rxclk_insertion,.*,FAIL$$' $(OWN_SELFTEST)/slow_port/lane_table.csv \
+	     && [ $$(grep -c '^[137],ss,rxclk_insertion,.*,PASS$$' $(OWN_SELFTEST)/slow_port/lane_table.csv) -eq 3 ]; then \
+	    echo "selftest: the slow top stage of rxclk_5 failed lane 5 in the lane table"; \
+	  else \
+	    echo "selftest: the slow top stage of rxclk_5 was not marked in the lane table"; exit 1; \
 	  fi
 
 	@$(OWN_CASE_ENV) LANE_SPEF=$(OWN_MINI)/missing.spef \

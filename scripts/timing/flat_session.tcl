@@ -110,21 +110,27 @@ if {$unannotated > 0.01 * $cell_count} {
 # Lane measurements
 # ----------------------------------------------------------------------------
 
-# Late arrival of the active edge at each register clock pin of a clock.
-# SRAM clock pins are left out, because their branch runs one buffer stage
-# early by design to cover the macros' hold.
-proc clock_arrivals {clock {pattern *}} {
+# Late arrival of the active edge at each register clock pin of a clock,
+# counted from the same edge at the origin pin when one is given. SRAM clock
+# pins are left out, because their branch runs one buffer stage early by
+# design to cover the macros' hold.
+proc clock_arrivals {clock {pattern *} {origin {}}} {
   global macro_masters
   set arrivals {}
   foreach {option property} {-rise_clock arrival_max_rise -fall_clock arrival_max_fall} {
+    set offset [expr {$origin eq {} ? 0.0 : [get_property $origin $property]}]
     foreach pin [all_registers $option $clock -clock_pins -edge_triggered] {
       set master [get_property [$pin instance] ref_name]
       if {$master ni $macro_masters && [string match $pattern [get_full_name $pin]]} {
-        lappend arrivals [get_property $pin $property]
+        lappend arrivals [expr {[get_property $pin $property] - $offset}]
       }
     }
   }
   return $arrivals
+}
+
+proc port_pin {name} {
+  return [sta::get_port_pin [get_ports $name]]
 }
 
 # Worst setup and hold slack from a lane's receive pins

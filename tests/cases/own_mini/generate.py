@@ -20,6 +20,13 @@ PAIRS  = 4
 HEAVY_NET_FF     = 500.0
 SLOW_BRANCH_KOHM = 40.0
 
+# A second top SPEF gives the top's rxclk_5 net a slow branch to its
+# partition pin, standing for a top buffer stage. Lane 5 must then fail its
+# insertion from the port while lanes 1, 3 and 7, which share its partition
+# wiring, pass.
+SLOW_PORT_NET    = "rxclk_5"
+SLOW_PORT_KOHM   = 10.0
+
 
 def bus(name, width=BITS):
     return [f"{name}[{bit}]" for bit in range(width)]
@@ -142,7 +149,8 @@ HEADER = """*SPEF "ieee 1481-1999"
 """
 
 
-def star_net(name, driver, loads, centre_cap=1.0, resistance=0.05, slow_load=None):
+def star_net(name, driver, loads, centre_cap=1.0, resistance=0.05, slow_load=None,
+             slow_kohm=SLOW_BRANCH_KOHM):
     """One D_NET with a centre node and a branch of 1 fF to every pin."""
     pins = [driver] + loads
     lines = [f"*D_NET {name} {centre_cap + len(pins):.3f}", "*CONN"]
@@ -154,7 +162,7 @@ def star_net(name, driver, loads, centre_cap=1.0, resistance=0.05, slow_load=Non
         lines.append(f"{index} {pin} 1.000")
     lines.append("*RES")
     for index, (pin, _) in enumerate(pins, start=1):
-        branch = SLOW_BRANCH_KOHM if pin == slow_load else resistance
+        branch = slow_kohm if pin == slow_load else resistance
         lines.append(f"{index} {name}:0 {pin} {branch}")
     lines.append("*END\n")
     return "\n".join(lines)
@@ -182,7 +190,7 @@ def write_partition_spef(cells, path):
     path.write_text(text)
 
 
-def write_top_spef(path):
+def write_top_spef(path, slow_net=None):
     ports = [("core_clk", "I")]
     for lane in range(LANES * PAIRS):
         ports += [(f"rxclk_{lane}", "I"), (f"txclk_{lane}", "O")]
@@ -196,7 +204,8 @@ def write_top_spef(path):
     for port, direction in ports:
         inner = [(pin, "O" if direction == "O" else "I") for pin in nets[port]]
         if direction == "I":
-            text += "\n" + star_net(port, (port, "I"), inner)
+            slow = inner[0][0] if port == slow_net else None
+            text += "\n" + star_net(port, (port, "I"), inner, slow_load=slow, slow_kohm=SLOW_PORT_KOHM)
         else:
             text += "\n" + star_net(port, inner[0], [(port, "O")])
     path.write_text(text)
@@ -210,3 +219,4 @@ if __name__ == "__main__":
     write_top_verilog(out / "murmanite_dll.v")
     write_partition_spef(cells, out / "lane_pair.spef")
     write_top_spef(out / "murmanite_dll.spef")
+    write_top_spef(out / "murmanite_dll_slow_port.spef", SLOW_PORT_NET)
