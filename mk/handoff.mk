@@ -1,0 +1,215 @@
+# ============================================================================
+# handoff.mk  Hand-off views of both levels and their manifest
+# ============================================================================
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_OPENS   := $(HANDOFF_DIR)/opens
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+HANDOFF_JOBS    ?= 2
+HANDOFF_THREADS ?= 4
+HANDOFF_HEAD     = $(shell git describe --always --dirty --abbrev=7)
+
+# ----------------------------------------------------------------------------
+# Databases handed off
+# ----------------------------------------------------------------------------
+
+# The run and commit that built each level's final stage, as the run
+# records give them. The stamp check shows whether the present sources
+# still hash to the stamps of those databases.
+HANDOFF_RUN_lane_pair        ?= R16
+HANDOFF_COMMIT_lane_pair     ?= 687897d
+HANDOFF_RUN_murmanite_dll    ?= R23
+HANDOFF_COMMIT_murmanite_dll ?= 8611088
+
+# Views that the stage rules could rebuild are held old, so that the check
+# compares stamps and never starts a stage.
+HANDOFF_HELD := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_ROUTED_LEF) $(PARTITION_ROUTED_LIBS) \
+                $(PARTITION_GDS) $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.gds))
+
+# ----------------------------------------------------------------------------
+# Files taken from the flow
+# ----------------------------------------------------------------------------
+
+# level, view, corner or mode, source, name in the hand-off folder. The
+# files are copied, because the flow may write a level's files again in
+# place, which would change a linked hand-off under its manifest.
+define handoff_take
+	cp -p $(4) $(HANDOFF_DIR)/$(1)/$(5)
+	printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(1)/$(5) $(1) $(2) '$(3)' $(4) \
+	  $(HANDOFF_RUN_$(1)) $(HANDOFF_COMMIT_$(1)) >> $(HANDOFF_DIR)/files.tsv
+
+endef
+
+# ASAP7 has one rule set for extraction, so one SPEF serves every corner.
+handoff-take:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_OPENS) $(addprefix $(HANDOFF_DIR)/,$(LEVELS)) $(addprefix $(HANDOFF_WORK)/,$(LEVELS))
+	$(foreach level,$(LEVELS), \
+	  $(call handoff_take,$(level),gds,all,$(BUILD)/$(level)/final.gds,$(level).gds) \
+	  $(call handoff_take,$(level),netlist,all,$(BUILD)/$(level)/final.v,$(level).v) \
+	  $(call handoff_take,$(level),spef,ss tt ff,$(BUILD)/$(level)/final.spef,$(level).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_take,$(level),sdc,$(mode),$(BUILD)/$(level)/final_$(mode).sdc,$(level)_$(mode).sdc)))
+	$(call handoff_take,lane_pair,lef,all,$(PARTITION_ROUTED_LEF),lane_pair.lef)
+	$(foreach corner,ss ff,$(call handoff_take,lane_pair,liberty,$(corner),$(BUILD)/lane_pair/lane_pair_routed_$(corner).lib,lane_pair_$(corner).lib))
+	$(foreach level,$(LEVELS),ln -f $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef $(HANDOFF_WORK)/$(level)/;)
+
+# Each level's stage stamps against the present sources
+handoff-stamps:
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f Makefile -f scripts/handoff/stamp_check.mk $(addprefix -o ,$(HANDOFF_HELD)) \
+	    $(BUILD)/$$level/final.stamp > $(HANDOFF_DIR)/stamps_$$level.txt || exit 1; \
+	  changed=$$(grep -cv '^current ' $(HANDOFF_DIR)/stamps_$$level.txt); \
+	  if [ $$changed -eq 0 ]; then state=current; \
+	  else state="$$changed changed from $$(grep -v '^current ' $(HANDOFF_DIR)/stamps_$$level.txt | head -1 | awk '{print $$2}')"; fi; \
+	  printf '%s\t%s\n' $$level "$$state" >> $(HANDOFF_DIR)/stamps.tsv; \
+	  echo "stamps $$level: $$state"; \
+	done
+
+# Outline, blocks, keep-out and pins by edge and layer, from each level's DEF
+HANDOFF_MACRO_LEFS := $(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64, \
+                        $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+handoff-floorplan:
+	mkdir -p $(HANDOFF_DIR)/reports
+	$(PYTHON) scripts/handoff/floorplan.py --def $(BUILD)/lane_pair/final.def \
+	  > $(HANDOFF_DIR)/reports/floorplan_lane_pair.txt
+	$(PYTHON) scripts/handoff/floorplan.py --def $(BUILD)/murmanite_dll/final.def \
+	  $(addprefix --lef ,$(PARTITION_ROUTED_LEF) $(HANDOFF_MACRO_LEFS)) \
+	  > $(HANDOFF_DIR)/reports/floorplan_murmanite_dll.txt
+
+# ----------------------------------------------------------------------------
+# Views written here
+# ----------------------------------------------------------------------------
+
+# The partition's typical view in the build is older than its final
+# database, so it is written again from that database, into the work folder.
+$(HANDOFF_DIR)/lane_pair/lane_pair_tt.lib:
+	FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(HANDOFF_WORK)/lane_pair SDC=$(SDC_VIEWS) STAGE=final CORNER=tt \
+	$(OPENROAD) $(FLOW_DIR)/lane_pair/views.tcl > $(HANDOFF_WORK)/lane_pair/views_tt.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lane_pair/views_tt.log; exit 1; }
+	cp -p $(HANDOFF_WORK)/lane_pair/lane_pair_routed_tt.lib $@
+	printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' lane_pair/lane_pair_tt.lib lane_pair liberty tt \
+	  "views.tcl on $(BUILD)/lane_pair/final.odb" "make handoff on $(HANDOFF_RUN_lane_pair)" $(HANDOFF_HEAD) \
+	  >> $(HANDOFF_DIR)/files.tsv
+
+# The top's views take the partition's view of the same corner.
+HANDOFF_TOP_SOURCE := views.tcl on $(BUILD)/murmanite_dll/final.odb
+
+$(HANDOFF_DIR)/murmanite_dll/murmanite_dll_%.lib: $(HANDOFF_DIR)/lane_pair/lane_pair_tt.lib
+	FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(HANDOFF_WORK)/murmanite_dll FLOW_THREADS=$(HANDOFF_THREADS) \
+	PARTITION_LEF=$(HANDOFF_DIR)/lane_pair/lane_pair.lef PARTITION_LIB=$(HANDOFF_DIR)/lane_pair/lane_pair_$*.lib \
+	SPEF=$(HANDOFF_DIR)/murmanite_dll/murmanite_dll.spef CORNER=$* VIEWS_DIR=$(HANDOFF_DIR)/murmanite_dll \
+	$(OPENROAD) $(FLOW_DIR)/murmanite_dll/views.tcl > $(HANDOFF_WORK)/murmanite_dll/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/murmanite_dll/views_$*.log; exit 1; }
+	printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' murmanite_dll/murmanite_dll_$*.lib murmanite_dll liberty $* \
+	  "$(HANDOFF_TOP_SOURCE)" "make handoff on $(HANDOFF_RUN_murmanite_dll)" $(HANDOFF_HEAD) >> $(HANDOFF_DIR)/files.tsv
+	if [ $* = ss ]; then \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' murmanite_dll/murmanite_dll.lef murmanite_dll lef all \
+	    "$(HANDOFF_TOP_SOURCE)" "make handoff on $(HANDOFF_RUN_murmanite_dll)" $(HANDOFF_HEAD) >> $(HANDOFF_DIR)/files.tsv; \
+	fi
+
+handoff-views: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/murmanite_dll/murmanite_dll_%.lib)
+
+# ----------------------------------------------------------------------------
+# Opens
+# ----------------------------------------------------------------------------
+
+# Every open writes its log with a first line naming the tool and the files
+# it opens, and its exit status beside it. A failed open does not stop the
+# others, and the manifest judges them all.
+HANDOFF_STA_OPENS := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+                       $(HANDOFF_OPENS)/sta_$(level)_$(corner)_$(mode).log)))
+HANDOFF_OTHER_OPENS := $(HANDOFF_OPENS)/liberty.log $(foreach level,$(LEVELS),$(HANDOFF_OPENS)/lef_$(level).log \
+                       $(HANDOFF_OPENS)/gds_$(level).log)
+
+HANDOFF_BLOCK_LIBS_lane_pair     :=
+HANDOFF_BLOCK_LIBS_murmanite_dll  = $(HANDOFF_DIR)/lane_pair/lane_pair_$(1).lib
+
+define handoff_sta_open
+$(HANDOFF_OPENS)/sta_$(1)_$(2)_$(3).log:
+	echo "opens: sta $(1)/$(1).v $(1)/$(1).spef $(1)/$(1)_$(3).sdc $(if $(filter murmanite_dll,$(1)),lane_pair/lane_pair_$(2).lib)" > $$@
+	FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) CORNER=$(2) MODE=$(3) BLOCK_LIBS="$(call HANDOFF_BLOCK_LIBS_$(1),$(2))" \
+	NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc \
+	$$(STA) scripts/handoff/open_sta.tcl >> $$@ 2>&1; echo $$$$? > $$(@:.log=.status)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sta_open,$(level),$(corner),$(mode))))))
+
+HANDOFF_LIBERTY := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level) $(level)/$(level)_$(corner).lib))
+
+$(HANDOFF_OPENS)/liberty.log:
+	echo "opens: sta $(filter %.lib,$(HANDOFF_LIBERTY))" > $@
+	cd $(HANDOFF_DIR) && LIBERTY="$(HANDOFF_LIBERTY)" $(STA) $(CURDIR)/scripts/handoff/open_liberty.tcl >> $(CURDIR)/$@ 2>&1; \
+	  echo $$? > $(CURDIR)/$(@:.log=.status)
+
+$(HANDOFF_OPENS)/lef_%.log:
+	echo "opens: openroad $*/$*.lef" > $@
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$* LEF=$(HANDOFF_DIR)/$*/$*.lef \
+	$(OPENROAD) scripts/handoff/open_lef.tcl >> $@ 2>&1; echo $$? > $(@:.log=.status)
+
+# The kit has no layout for the SRAM abstracts, which stay empty in the GDS.
+$(HANDOFF_OPENS)/gds_%.log:
+	echo "opens: klayout $*/$*.gds" > $@
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds_file=$(HANDOFF_DIR)/$*/$*.gds -rd design=$* \
+	  -rd lef_file=$(HANDOFF_DIR)/$*/$*.lef -rd 'allow_empty=fake.*' \
+	  -r scripts/handoff/open_gds.py >> $@ 2>&1; echo $$? > $(@:.log=.status)
+
+handoff-opens: $(HANDOFF_STA_OPENS) $(HANDOFF_OTHER_OPENS)
+
+# ----------------------------------------------------------------------------
+# Whole hand-off
+# ----------------------------------------------------------------------------
+
+# The stage rules are never entered: the final files are taken as the build
+# holds them, and the stamp check records whether make would rebuild them.
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory handoff-take && \
+	$(MAKE) --no-print-directory handoff-stamps && \
+	$(MAKE) --no-print-directory handoff-floorplan && \
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views && \
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-opens && \
+	$(PYTHON) scripts/handoff/manifest.py --files $(HANDOFF_DIR)/files.tsv --stamps $(HANDOFF_DIR)/stamps.tsv \
+	  --opens $(HANDOFF_OPENS) --out $(HANDOFF_DIR)/manifest.csv; \
+	status=$$?; echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: handoff handoff-take handoff-stamps handoff-floorplan handoff-views handoff-opens
+
+# ----------------------------------------------------------------------------
+# Self-test on spoiled views
+# ----------------------------------------------------------------------------
+
+# Copies of the partition's views are spoiled one way each: the GDS cut
+# short, the LEF's pins removed, the Liberty cut short and the SPEF cut
+# short. Every open must fail, and so must the manifest.
+HANDOFF_CHECK := $(BUILD)/check/handoff
+
+handoff-selftest:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/lane_pair $(HANDOFF_CHECK)/opens
+	@head -c 4000000 $(PARTITION_GDS) > $(HANDOFF_CHECK)/lane_pair/lane_pair.gds
+	@sed '/^  PIN /,/^  END /d' $(PARTITION_ROUTED_LEF) > $(HANDOFF_CHECK)/lane_pair/lane_pair.lef
+	@head -n 2000 $(PARTITION_ROUTED_LIB) > $(HANDOFF_CHECK)/lane_pair/lane_pair_ss.lib
+	@head -c 20000000 $(BUILD)/lane_pair/final.spef > $(HANDOFF_CHECK)/lane_pair/lane_pair.spef
+	@cp $(BUILD)/lane_pair/final.v $(HANDOFF_CHECK)/lane_pair/lane_pair.v
+	@cp $(BUILD)/lane_pair/final_func.sdc $(HANDOFF_CHECK)/lane_pair/lane_pair_func.sdc
+	@for name in lane_pair.gds lane_pair.lef lane_pair_ss.lib lane_pair.spef lane_pair.v lane_pair_func.sdc; do \
+	  printf 'lane_pair/%s\tlane_pair\tselftest\tss\tspoiled copy\tnone\tnone\n' $$name >> $(HANDOFF_CHECK)/files.tsv; \
+	done
+	@printf 'lane_pair\tcurrent\n' > $(HANDOFF_CHECK)/stamps.tsv
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) HANDOFF_DIR=$(HANDOFF_CHECK) LEVELS=lane_pair HANDOFF_CORNERS=ss \
+	  HANDOFF_MODES=func HANDOFF_LIBERTY="lane_pair lane_pair/lane_pair_ss.lib" \
+	  $(addprefix $(HANDOFF_CHECK)/opens/,sta_lane_pair_ss_func.log liberty.log lef_lane_pair.log gds_lane_pair.log) \
+	  > $(HANDOFF_CHECK)/opens.log 2>&1
+	@$(PYTHON) scripts/handoff/manifest.py --files $(HANDOFF_CHECK)/files.tsv --stamps $(HANDOFF_CHECK)/stamps.tsv \
+	  --opens $(HANDOFF_CHECK)/opens --out $(HANDOFF_CHECK)/manifest.csv > $(HANDOFF_CHECK)/manifest.log 2>&1; \
+	  status=$$?; grep '^failed' $(HANDOFF_CHECK)/manifest.log; \
+	  if [ $$status -ne 0 ] && [ $$(grep -c '^failed' $(HANDOFF_CHECK)/manifest.log) -eq 6 ]; then \
+	    echo "selftest: every spoiled view failed to open"; \
+	  else \
+	    echo "selftest: a spoiled view opened, or the manifest passed"; exit 1; \
+	  fi
+
+.PHONY: handoff-selftest
