@@ -67,17 +67,22 @@ handoff-stamps:
 	  echo "stamps $$level: $$state"; \
 	done
 
-# Outline, blocks, keep-out and pins by edge and layer, from each level's DEF
+# Outline, blocks, keep-out and pins by edge and layer from each level's
+# DEF, and the scan chains of each hand-off netlist
 HANDOFF_MACRO_LEFS := $(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64, \
                         $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-handoff-floorplan:
+handoff-reports:
 	mkdir -p $(HANDOFF_DIR)/reports
 	$(PYTHON) scripts/handoff/floorplan.py --def $(BUILD)/lane_pair/final.def \
 	  > $(HANDOFF_DIR)/reports/floorplan_lane_pair.txt
 	$(PYTHON) scripts/handoff/floorplan.py --def $(BUILD)/murmanite_dll/final.def \
 	  $(addprefix --lef ,$(PARTITION_ROUTED_LEF) $(HANDOFF_MACRO_LEFS)) \
 	  > $(HANDOFF_DIR)/reports/floorplan_murmanite_dll.txt
+	$(PYTHON) scripts/handoff/scan_chains.py --netlist $(HANDOFF_DIR)/lane_pair/lane_pair.v --top lane_pair \
+	  --chains 6 > $(HANDOFF_DIR)/reports/scan_chains_lane_pair.txt
+	$(PYTHON) scripts/handoff/scan_chains.py --netlist $(HANDOFF_DIR)/murmanite_dll/murmanite_dll.v \
+	  --top murmanite_dll --chains 29 > $(HANDOFF_DIR)/reports/scan_chains_murmanite_dll.txt
 
 # ----------------------------------------------------------------------------
 # Views written here
@@ -169,14 +174,14 @@ handoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff-take && \
 	$(MAKE) --no-print-directory handoff-stamps && \
-	$(MAKE) --no-print-directory handoff-floorplan && \
+	$(MAKE) --no-print-directory handoff-reports && \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views && \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-opens && \
 	$(PYTHON) scripts/handoff/manifest.py --files $(HANDOFF_DIR)/files.tsv --stamps $(HANDOFF_DIR)/stamps.tsv \
 	  --opens $(HANDOFF_OPENS) --out $(HANDOFF_DIR)/manifest.csv; \
 	status=$$?; echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: handoff handoff-take handoff-stamps handoff-floorplan handoff-views handoff-opens
+.PHONY: handoff handoff-take handoff-stamps handoff-reports handoff-views handoff-opens
 
 # ----------------------------------------------------------------------------
 # Self-test on spoiled views
@@ -184,7 +189,8 @@ handoff:
 
 # Copies of the partition's views are spoiled one way each: the GDS cut
 # short, the LEF's pins removed, the Liberty cut short and the SPEF cut
-# short. Every open must fail, and so must the manifest.
+# short. Every open must fail, and so must the manifest. A netlist whose
+# first scan input is tied low must fail the chain trace.
 HANDOFF_CHECK := $(BUILD)/check/handoff
 
 handoff-selftest:
@@ -210,6 +216,15 @@ handoff-selftest:
 	    echo "selftest: every spoiled view failed to open"; \
 	  else \
 	    echo "selftest: a spoiled view opened, or the manifest passed"; exit 1; \
+	  fi
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(BUILD)/lane_pair/final.v > $(HANDOFF_CHECK)/lane_pair_tied.v
+	@$(PYTHON) scripts/handoff/scan_chains.py --netlist $(HANDOFF_CHECK)/lane_pair_tied.v --top lane_pair \
+	  --chains 6 > $(HANDOFF_CHECK)/scan_chains.log 2>&1; \
+	  status=$$?; grep -v '^chain ' $(HANDOFF_CHECK)/scan_chains.log; \
+	  if [ $$status -ne 0 ] && grep -q '^chain .* stopped at undriven net' $(HANDOFF_CHECK)/scan_chains.log; then \
+	    echo "selftest: the tied scan input broke its chain in the trace"; \
+	  else \
+	    echo "selftest: the tied scan input was not caught"; exit 1; \
 	  fi
 
 .PHONY: handoff-selftest
