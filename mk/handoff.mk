@@ -88,8 +88,9 @@ handoff-reports:
 # Views written here
 # ----------------------------------------------------------------------------
 
-# The partition's typical view in the build is older than its final
-# database, so it is written again from that database, into the work folder.
+# The build writes the partition's typical view only on demand, and its
+# present copy predates the final database. It is therefore written again
+# here from that database, into the work folder.
 $(HANDOFF_DIR)/lane_pair/lane_pair_tt.lib:
 	FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(HANDOFF_WORK)/lane_pair SDC=$(SDC_VIEWS) STAGE=final CORNER=tt \
 	$(OPENROAD) $(FLOW_DIR)/lane_pair/views.tcl > $(HANDOFF_WORK)/lane_pair/views_tt.log 2>&1 \

@@ -38,10 +38,13 @@ set cell_count [llength [get_cells -hierarchical *]]
 read_spef [require_file $::env(SPEF)]
 read_sdc [require_file $::env(SDC)]
 
-with_output_to_variable annotation { report_parasitic_annotation }
+# The drivers without parasitics are listed in the log, so that each one
+# can be traced to an abutted pin or a net without a load.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "report_parasitic_annotation gave no count"
 }
+puts $annotation
 
 report_checks -path_delay min_max -format end
 
