@@ -1,0 +1,900 @@
+=====================================
+Murmanite-DLL integration datasheet
+=====================================
+
+1 Design
+========
+
+Murmanite-DLL is the non-flit PCI Express data link layer of one x8 station
+of a Gen5 switch, with the logical-PHY datapath of its eight lanes. It is
+built in ASAP7 for a core clock of 1.0 GHz. The block is delivered as the
+``murmanite_dll`` top, which contains four instances of the ``lane_pair``
+partition (``u_pair0`` to ``u_pair3``, two lanes each) and nine SRAM macros.
+The partition is hardened once and delivered with its own views, so that the
+top can be read either flat or with the partition as a block.
+
+This datasheet describes the block as it will be handed off. Two changes
+separate it from the last routed top (runs R18 to R24). Every lane port
+reaches its partition pin through one buffer of the top, placed on a strip
+of rows below the partitions (design specification, section 7.6), and the
+receive stream is packed at DW boundaries with the outputs ``tl_rx_start``,
+``tl_rx_end`` and ``tl_rx_start_port`` (interface specification, section
+3.5). Neither change has been through the top's flow yet. Figures measured
+on the top before them are marked *earlier floorplan* in the run column.
+That floorplan has the die at 357.696 x 268.380 um, the partitions on the
+south edge and the lane pins abutted, and it carries the RTL of the
+receive path before packing.
+
+Every figure names the run that produced it. Runs R08 to R24 are those of
+the run records. Three further runs of ``make`` targets are named in this
+datasheet, and they are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - Run
+     - Command
+     - Commit
+     - Inputs and output
+   * - hand-off run
+     - ``make handoff``
+     - ``54c9a53``
+     - The partition of R16 and the top of R23 (R18's routing with the
+       threshold swap), earlier floorplan. The views of both levels with
+       their manifest, the floorplan reports and the scan chains traced in
+       each netlist.
+   * - lane-table run
+     - ``make own-lane-table``
+     - ``25f70b2``
+     - The same two databases, flat and extracted, one OpenSTA session a
+       corner. The per-lane table, committed with its generator.
+   * - partition hand-off
+     - ``make handoff HANDOFF_LEVELS=lane_pair``
+     - see section 10.3
+     - The partition rebuilt through its final stage from the present
+       sources. Its views, manifest, floorplan report and scan chains.
+
+2 Outline and placement
+=======================
+
+2.1 Die and blocks
+------------------
+
+The die is 359.424 x 269.568 um (4:3), with its origin at the south-west
+corner. This is the outline derived at RTL freeze, with its width rounded to
+the partition grid (design specification, sections 7.5 and 7.6). The four
+partitions stand on a strip of 0.864 um along the south edge, two on each
+side of the PLL keep-out, and the SRAM macros sit below the north edge. The
+x origins of the partitions and macros lie on a 0.432 um grid, which holds
+the M3 and M5 tracks.
+
+The block positions below were read from the earlier floorplan, where the
+die was 1.728 um narrower and 1.188 um lower and the partitions stood on the
+south edge. On the handed-off die every partition origin and the keep-out
+move 0.864 um east, and the partition origins 0.864 um north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 22 28
+
+   * - Instance
+     - Cell
+     - Origin x, y (um)
+     - Size (um), orientation
+   * - ``u_pair0``
+     - ``lane_pair``
+     - 1.296, 0
+     - 78.192 x 97.200, N
+   * - ``u_pair1``
+     - ``lane_pair``
+     - 85.536, 0
+     - 78.192 x 97.200, N
+   * - ``u_pair2``
+     - ``lane_pair``
+     - 193.968, 0
+     - 78.192 x 97.200, N
+   * - ``u_pair3``
+     - ``lane_pair``
+     - 278.208, 0
+     - 78.192 x 97.200, N
+   * - ``u_retry_bank0`` to ``3``
+     - ``fakeram7_256x256``
+     - x = 24.192, 71.280, 253.152 and 300.240, y = 177.120
+     - 33.250 x 84.000, FN, N, FN, N
+   * - ``u_seq_table``
+     - ``fakeram7_256x32``
+     - 108.432, 220.320
+     - 8.360 x 42.000, FN
+   * - ``u_rx_hold0`` to ``3``
+     - ``fakeregfile_128x64``
+     - x = 225.936 and 240.624, y = 190.080 and 228.960
+     - 8.360 x 33.600, N
+
+These positions come from the floorplan report of the hand-off run
+(earlier floorplan).
+
+2.2 PLL keep-out
+----------------
+
+The keep-out is 30.240 x 50.000 um and reaches the die's south edge,
+between ``u_pair1`` and ``u_pair2``, which abut it. In the earlier floorplan
+it spans x = 163.728 to 193.968 um and y = 0 to 50.000 um (hand-off run).
+It carries a placement blockage and routing obstructions on M1 to M7, so it
+holds no cell and no wire of the block, and the rows of the lane port strip
+stop at it. The top's M7 straps above it stop at its north edge. The top's
+abstract LEF covers the whole die with obstructions on every layer it uses,
+so the keep-out is not visible in the abstract and must be taken from this
+section.
+
+2.3 Lane port strip
+-------------------
+
+The strip holds one ``BUFx4_ASAP7_75t_R`` for each of the 528 lane ports,
+in row 1 at y = 0.270 um, and row 0 is left empty. Each buffer is centred on
+the site grid under the partition pin that it serves, and the top port lies
+directly below that pin on the same M5 track. The data and clock buffers of
+a lane are of one cell, in one row and one orientation, and their offsets
+from their pins differ by at most one site (0.054 um). The buffers are fixed
+at the floorplan and held ``dont_touch`` with their nets, so repair and the
+clock tree leave them as placed. These are the rules of the design
+specification, section 7.6. No routed top with the strip exists yet, so
+no figure of the strip is measured.
+
+3 Pins
+======
+
+3.1 Pin map
+-----------
+
+The top has two supply pins and its signal pins on the west, north and
+south edges. The pin map by edge and layer is given below, from the
+floorplan report of the hand-off run (earlier floorplan, 1,265 signal
+pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 20 54
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Signals
+   * - south
+     - M5
+     - 528
+     - x = 2.652 to 355.020
+     - ``rx_data_n``, ``rxclk_n``, ``tx_data_n``, ``txclk_n`` of lanes 0 to 7
+   * - west
+     - M4
+     - 75
+     - y = 98.700 to 265.452
+     - ``core_clk``, ``hclk``, AHB-Lite slave, ``scan_en``, scan ports
+   * - west
+     - M6
+     - 75
+     - y = 99.728 to 266.704
+     - ``core_rst_n``, ``hresetn``, AHB-Lite slave, ``scan_mode``, scan ports
+   * - north
+     - M5
+     - 294
+     - x = 64.572 to 292.716
+     - transaction-layer streams and credit buses
+   * - north
+     - M7
+     - 293
+     - x = 64.912 to 293.136
+     - transaction-layer streams and credit buses
+
+The packed receive stream adds 22 outputs on the north edge
+(``tl_rx_start[7:0]``, ``tl_rx_end[7:0]`` and ``tl_rx_start_port[5:0]``),
+which the earlier floorplan does not have, so the handed-off top has 1,287
+signal pins. The west pins run from the clock and reset pins at the bottom
+of the top band (``core_clk`` at y = 98.700 um) through the AHB-Lite slave
+to the scan pins. The transmit stream and the receive credits take the west
+half of the north edge, and the receive stream and the transmit credits the
+east half, with each bus in bit order and its bits alternating between M5
+and M7. The east edge has no pins.
+
+3.2 Lane pins
+-------------
+
+Each lane has 66 ports on M5 in one run along the south edge: 16 receive
+bits, ``rxclk_n``, the other 16 receive bits, 16 transmit bits, ``txclk_n``
+and the other 16 transmit bits. The clock of each direction sits in the
+middle of its data bits. Each port lies directly below its partition pin
+and reaches it through its buffer in the strip (section 2.3). The lane
+positions are listed below, from the floorplan report of the hand-off run
+(earlier floorplan). On the handed-off die every lane pin lies 0.864 um
+further east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 28 22 22
+
+   * - Lane
+     - Partition
+     - Pins from, to x (um)
+     - ``rxclk_n`` x (um)
+     - ``txclk_n`` x (um)
+   * - 0
+     - ``u_pair0``
+     - 2.652, 39.612
+     - 11.772
+     - 30.492
+   * - 1
+     - ``u_pair0``
+     - 41.196, 78.108
+     - 50.268
+     - 69.036
+   * - 2
+     - ``u_pair1``
+     - 86.892, 123.852
+     - 96.012
+     - 114.732
+   * - 3
+     - ``u_pair1``
+     - 125.436, 162.348
+     - 134.508
+     - 153.276
+   * - 4
+     - ``u_pair2``
+     - 195.324, 232.284
+     - 204.444
+     - 223.164
+   * - 5
+     - ``u_pair2``
+     - 233.868, 270.780
+     - 242.940
+     - 261.708
+   * - 6
+     - ``u_pair3``
+     - 279.564, 316.524
+     - 288.684
+     - 307.404
+   * - 7
+     - ``u_pair3``
+     - 318.108, 355.020
+     - 327.180
+     - 345.948
+
+Within a lane the receive bits run from ``rx_data_n[0]`` at the west end and
+the transmit bits from ``tx_data_n[0]``, at a pitch of 0.528 um or more.
+
+3.3 Partition pins
+------------------
+
+The partition is 78.192 x 97.200 um. Its 132 lane pins are on M5 on its
+south edge, and its 615 core-side pins are on M3 (308) and M5 (307) on its
+north edge, facing the lane-bus registers of the top. Its supply pins are on
+M6. These figures are from the partition's floorplan report of the hand-off
+run, and section 10.3 gives those of the partition hand-off.
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The block has one supply, ``VDD`` with ``VSS``. The top's supply pins are
+its M7 straps, which cross the whole die except above the keep-out, 34 for
+each net in the earlier floorplan (hand-off run). The chip grid must connect
+to them from above. The partition's supply pins are its M6 straps (18 for
+each net), which the top's M7 straps cross and join with vias. The grid of
+both levels is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 36
+
+   * - Layer
+     - Level
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - both
+     - 0.018
+     - 0.540
+     - rails on the cell rows
+   * - M5
+     - both
+     - 0.120
+     - 5.400
+     - straps, joined to the rails on M2
+   * - M6
+     - both
+     - 0.288
+     - 5.400
+     - straps, the partition's supply pins
+   * - M7
+     - top
+     - 0.544
+     - 10.800
+     - straps, the top's supply pins, joined to the partitions' M6 pins
+
+The SRAM supply pins are M4 rails across each macro, which the M5 straps
+cross. No M5 or M6 strap enters the lane port strip below a partition,
+because the lane wires rise there on M5. The strip's rails are fed along
+the rows from the straps in the channels and at the die's ends, from up to
+82 um away below ``u_pair1`` and ``u_pair2``.
+
+4.2 IR drop
+-----------
+
+The static IR drop limit is 3% of the supply over the whole path from the
+top's pins to a cell. Because the drops of the two levels add, it is split
+into 1% inside each partition and 2% in the top, and each level is checked
+against its own share. The top's analysis counts each macro at a fixed
+power, 3 mW for each 256x256 macro and 1.5 mW for each smaller one, which is
+19.5 mW for the nine. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Level
+     - Limit
+     - Static IR drop
+     - Run
+   * - partition
+     - 1%
+     - 0.37% (2.6 mV)
+     - R16, R17
+   * - top
+     - 2%
+     - 1.54% (10.8 mV)
+     - R19, earlier floorplan
+
+The top's figure does not include the strip's rails, which the earlier
+floorplan does not have. The workload power is 15.56 mW for the partition
+(R16) and 198.0 mW for the top with its partitions, of which 117.9 mW is in
+the macros (R19, earlier floorplan). The macro figure is an estimate,
+because the macros have only a typical view.
+
+5 Clocks
+========
+
+5.1 Clocks at the pins
+----------------------
+
+The clocks of the block are listed below. The SDC names are fixed. The
+receive clocks are asynchronous to every other clock, and ``hclk`` is
+asynchronous to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 52
+
+   * - Clock
+     - Direction
+     - Period (ns)
+     - Definition
+   * - ``core_clk``
+     - in, west
+     - 1.000
+     - port ``core_clk``, from the switch PLL
+   * - ``hclk``
+     - in, west
+     - 4.000
+     - port ``hclk``
+   * - ``rxclk_0`` to ``rxclk_7``
+     - in, south
+     - 0.9997
+     - port ``rxclk_n``, 1.0 GHz + 300 ppm
+   * - ``txclk_0`` to ``txclk_7``
+     - out, south
+     - 1.000
+     - generated on port ``txclk_n`` from ``core_clk``, divide by 1
+
+5.2 core_clk
+------------
+
+``core_clk`` enters on M4 at the west edge, at the bottom of the top band,
+and its trunk runs east along the lane-bus row to a tap above the keep-out.
+From there the tree reaches the top's registers, the macros' own branch and
+the four partitions' ``core_clk`` pins, where each partition's own tree
+continues. The insertion limit of 600 ps from the pin and the skew limit of
+100 ps apply to the flat hierarchy. The macros are clocked about one buffer
+stage ahead of the registers around them, to cover their hold, and are left
+out of the skew. The figures are listed below, all from the earlier
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Run
+   * - Top registers, min, mean, max
+     - 464.3, 486.9, 545.8
+     - 256.8, 269.3, 312.5
+     - R18
+   * - Partition ``core_clk`` pins
+     - 372.3 to 391.7
+     - not recorded
+     - R18
+   * - Insertion in the partition view
+     - 167.1
+     - 109.3
+     - R19
+   * - Flat insertion, limit 600
+     - 600.7
+     - 397.1
+     - R19
+   * - Flat skew, limit 100
+     - 136.5
+     - 102.4
+     - R19
+
+5.3 Receive clocks
+------------------
+
+The data of a lane are valid from 300 ps before to 300 ps after the rising
+edge of ``rxclk_n`` at the die pin. The lane clock passes one buffer of the
+strip and then the partition's tree, which brings it to the 32 capture flops
+of the lane on one branch beside the pins. The data bits pass buffers of the
+same cell over wires of the same length, so the window reaches the
+partition pins shifted by the buffer stage and narrowed only by the spread
+between the lane's buffers. The insertion limit of 200 ps counts from the
+die pin, so the top's buffer stage and the partition's tree share it. The
+lane-table run gives the figures below, worst over the eight lanes, with no
+top stage (earlier floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Limit
+   * - Receive setup margin against the window
+     - 298.8
+     - 290.5
+     - at least 0
+   * - Receive hold margin against the window
+     - 212.4
+     - 238.5
+     - at least 0
+   * - Capture spread
+     - 3.9
+     - 4.0
+     - at most 20
+   * - ``rxclk`` insertion from the die pin
+     - 101.8
+     - 62.0
+     - at most 200
+
+The partition's tree alone takes 98.8 to 101.8 ps at SS, so about 98 ps is
+left for the top's buffer and its wires. The insertion with the top stage
+has not been measured.
+
+5.4 Forwarded transmit clocks
+-----------------------------
+
+Each ``txclk_n`` is ``core_clk`` taken from the leaf of its lane's 32 launch
+flops through a clock-gate wrapper and a matched delay, so that every
+``tx_data_n`` bit switches within 60 ps of the rising edge of ``txclk_n`` at
+the die pins, at SS and at FF. ``txclk_n`` stops low while its lane is
+disabled or core reset is asserted. The partition's and the top's Liberty
+views carry one positive-unate combinational arc from ``core_clk`` to each
+``txclk`` pin, because the timing model would otherwise write a
+falling-edge arc that gives a rising output half a period early. The
+lane-table run gives the figures below, worst over the eight lanes, with no
+top stage (earlier floorplan). On the handed-off top the clock and data of
+a lane each pass one strip buffer of the same cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Limit
+   * - Data after ``txclk``
+     - 16.7
+     - 16.8
+     - at most 60
+   * - Data before ``txclk``
+     - 13.8
+     - 2.5
+     - at most 60
+
+6 Resets
+========
+
+The block has two resets, both active low. Registers use synchronous reset
+behind synchronizers, because ASAP7's scan flops have no asynchronous reset.
+The effect of each reset asserted alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - Asserted asynchronously and synchronized into ``core_clk``, into each
+       ``rxclk_n`` inside the partitions and into ``hclk``. It resets the
+       lanes, both datapaths, link control and the registers. While it is
+       asserted ``tl_tx_ready``, ``tl_rx_valid`` and ``tl_tx_fc_valid`` are
+       low, every lane sends zeros, every ``txclk_n`` is stopped and the
+       AHB-Lite slave answers every access with a two-cycle ERROR response.
+       After release every port is in DL_Inactive and the registers hold
+       their reset values.
+   * - ``hresetn``
+     - Resets the AHB-Lite slave alone. A request pending toward the core
+       side is dropped there by a synchronized copy. Links and traffic
+       continue. While it is low ``hreadyout`` is high and ``hresp`` is OKAY.
+
+The release of ``core_rst_n`` must reach its synchronizers within one core
+cycle (a 1,000 ps bound in the SDC), and ``hresetn`` is timed as an AHB
+input. ``scan_mode`` bypasses every reset synchronizer.
+
+7 Modes
+=======
+
+The block has two modes, set by two ports that the chip must hold steady,
+and each has its own constraints. The modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Functional operation. ``scan_out`` is 0.
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift. Every clock pin is driven at 10.0 ns and the reset
+       synchronizers are bypassed.
+
+In functional operation the lanes form one, two, four or eight ports as set
+by the PORT_MODE register (offset 0x004), which takes a write only while
+every LINK_ENABLE bit is clear. The port configuration is a register
+setting, and the ``func`` constraints time every configuration at once.
+
+8 Scan
+======
+
+Scan is mux-D with SDFH cells and one domain for each chain. The top has 29
+chains at its ports: its own chains 0 to 3 on ``core_clk`` and 4 on
+``hclk``, and chains 5 + 6k to 10 + 6k through partition k (four on
+``core_clk``, then one on ``rxclk_2k`` and one on ``rxclk_2k+1``). Every
+chain shifts on its own clock pin at 10.0 ns in ``shift`` mode, and
+``scan_mode`` gates every chain end. The reset synchronizer flops are left
+off the chains. The chains are listed below, as the hand-off run traced them
+from each ``scan_out`` port back to its ``scan_in`` port through the
+delivered netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 3
+     - ``core_clk``
+     - 6,480, 6,480, 6,480, 6,479 (earlier floorplan and receive RTL)
+   * - 4
+     - ``hclk``
+     - 67 (earlier floorplan)
+   * - 5 + 6k to 8 + 6k
+     - ``core_clk``
+     - 1,039, in ``u_pairk``
+   * - 9 + 6k
+     - ``rxclk_2k``
+     - 568, in ``u_pairk``
+   * - 10 + 6k
+     - ``rxclk_2k+1``
+     - 568, in ``u_pairk``
+
+The packed receive path changes the top's register count, so the lengths of
+chains 0 to 3 will change. The shift simulation passed 6 of 6 chains on the
+partition's routed netlist (R16) and 29 of 29 on the top's routed netlist of
+R18 (R19, earlier floorplan).
+
+9 Constraints
+=============
+
+9.1 Port budgets
+----------------
+
+The budgets of the top's ports are counted from the mean clock arrival at
+the port registers, except the lane pins, which are timed against their own
+clock at the die pin. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output carries 5 fF. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in both modes, with 5% OCV on cells and nets and 10% on the macros. The
+budgets of each mode are listed below (delays in ps, maximum and minimum).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 31 31
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``rx_data_n``
+     - ``rxclk_n``
+     - input 700, 300 at the pin
+     - input 700, 300 from the mean arrival
+   * - ``tx_data_n``
+     - ``txclk_n``
+     - output -60, 60 at the pin, same edge
+     - output 400, 0 on ``core_clk``
+   * - ``tl_*`` inputs and outputs
+     - ``core_clk``
+     - 400, 0
+     - 400, 0
+   * - AHB-Lite inputs and outputs
+     - ``hclk``
+     - 2,000, 0
+     - 2,000, 0
+   * - ``scan_in``
+     - chain clock
+     - held at 0
+     - input 2,000, 0
+   * - ``scan_out``
+     - chain clock
+     - output 200, 0
+     - output 2,000, 0
+   * - ``core_rst_n``
+     - none
+     - 1,000 maximum delay, no hold check
+     - as ``func``
+
+The port registers must lie within 50 ps of their clock's mean arrival for
+these budgets to hold. R19 measured 52.4 ps at SS on 45 of 1,466 port
+registers, in the transmit datapath's clock branch (earlier floorplan,
+section 11).
+
+9.2 Constraint files
+--------------------
+
+Each mode has its own SDC, written by the final stage from the source
+constraints after the parasitics are read, so that the port budgets carry
+the reference arrivals of the routed clock tree. The shift constraints are
+written in a session of their own, because one timer cannot replace one
+mode's port budgets with another's. The crossings between ``core_clk`` and
+``hclk`` are bounded at the top by a maximum delay of 800 ps each way with no
+hold check, and those between ``core_clk`` and each ``rxclk`` by the same
+bound in the partition's constraints. The top's SDC reads the partition as a
+block and does not repeat the lane bounds, so a flat analysis of the
+hierarchy must add them, as the lane-table run does.
+
+10 Views
+========
+
+10.1 Files
+----------
+
+``make handoff`` gathers the views of both levels into ``build/handoff/``
+and writes ``manifest.csv`` there, which names for each file its level, its
+view, its corner or mode, its source, and the run and commit that made it,
+with the tool that opened it and the result. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - Files of level L
+     - Source
+   * - GDS
+     - ``L.gds``
+     - final stage. The top's GDS contains the partition's GDS, and an
+       empty cell for each of the three SRAM types, which the kit ships
+       without layout.
+   * - LEF
+     - ``L.lef``
+     - abstract of the routed level, written in the SS session
+   * - Liberty
+     - ``L_ss.lib``, ``L_tt.lib``, ``L_ff.lib``
+     - timing model of the routed and extracted level with its clock tree
+       arcs, one corner an OpenROAD session
+   * - netlist
+     - ``L.v``
+     - final stage. The top's netlist omits fill cells, the partition's
+       lists them.
+   * - SPEF
+     - ``L_ss.spef``, ``L_tt.spef``, ``L_ff.spef``
+     - final stage. ASAP7 has one set of extraction rules, so the three
+       files hold the same extraction.
+   * - SDC
+     - ``L_func.sdc``, ``L_shift.sdc``
+     - final stage, one mode a session
+
+Each timing view is written in an OpenROAD session of its own with one
+corner loaded, because a generated clock mixes the corners' latencies when
+several are loaded. The sessions run one at a time on two threads. The
+partition's views are written from its final database and SPEF, and the
+top's views of a corner with the partition's view of the same corner. The
+views hold clocks only. Drivers, derates and uncertainty are left to the
+level above, which would otherwise count them twice.
+
+``make handoff`` takes each level's final files as the build holds them and
+never enters a stage. It stops at once, naming the missing files, when a
+level has no final database, netlist, SPEF, GDS, DEF or SDC. It compares
+every stage stamp with the present sources and writes the result into the
+manifest. ``HANDOFF_LEVELS`` limits it to some levels, and it then ends
+with an error that names the levels left out.
+
+10.2 Opening the views
+----------------------
+
+Every file is opened once with the tool that integration would use, and
+the target fails if any open fails or any file is not opened. OpenSTA reads
+the Liberty views, the netlist, the SPEF of a corner and the SDC of a mode
+of each level together, one session for each corner and mode, with the top
+linked to the partition's Liberty view of that corner, and runs
+``report_checks``. OpenSTA also reads every Liberty view alone, KLayout
+the GDS and OpenROAD the LEF. The results of the hand-off run are listed
+below (earlier floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Files
+     - Tool
+     - Result
+   * - netlist, SPEF and both SDC of each level
+     - OpenSTA
+     - clean in all 12 sessions. The physical-only cells (fillers and taps
+       in the partition's netlist, taps in the top's) link as black boxes,
+       which is expected.
+   * - Liberty, six views
+     - OpenSTA
+     - clean, 781 pins on ``lane_pair`` and 1,305 on ``murmanite_dll``
+   * - ``lane_pair.lef``, ``murmanite_dll.lef``
+     - OpenROAD
+     - clean, 749 and 1,267 pins, outlines 78.192 x 97.200 um and
+       357.696 x 268.380 um
+   * - ``lane_pair.gds``
+     - KLayout
+     - clean, one top cell within the LEF outline
+   * - ``murmanite_dll.gds``
+     - KLayout
+     - opened with a warning. The M7 supply straps reach 0.009 um below the
+       south edge of the die. The three SRAM cells are empty.
+
+The worst slack that each OpenSTA session of the hand-off run read is given
+below. The top's figures are those of R23's database, whose wiring failed
+DRC and LVS in R24 (section 11). In the top's SPEF 563 drivers have no
+parasitics. Among them are the 528 lane nets, which have no wire because the
+lane pins abut the partition pins in the earlier floorplan, and the rest
+drive no load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 24 24
+
+   * - Level
+     - Corner
+     - Mode
+     - Setup (ps)
+     - Hold (ps)
+   * - ``lane_pair``
+     - SS, TT, FF
+     - ``func``
+     - 13.3, 13.6, 13.2
+     - 26.2, 15.6, 8.3
+   * - ``lane_pair``
+     - SS, TT, FF
+     - ``shift``
+     - 7.4, 264.7, 407.1
+     - 12.9, 11.0, 5.6
+   * - ``murmanite_dll``
+     - SS, TT, FF
+     - ``func``
+     - -25.7, 3.0, 4.0
+     - 18.6, 10.3, -6.4
+   * - ``murmanite_dll``
+     - SS, TT, FF
+     - ``shift``
+     - 498.1, 604.9, 657.9
+     - 0.6, -8.7, -17.6
+
+10.3 Partition hand-off
+-----------------------
+
+The partition hand-off has not run yet.
+
+11 Known limits and open items
+==============================
+
+The top is not signed off, and no routed top with the lane port strip and
+the packed receive stream exists. Its open items and the limits of the
+hand-off views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - State
+     - Run
+   * - Routed top with the strip
+     - No routed database of the top exists on the present sources, so
+       ``make handoff`` fails for the top and delivers no top view.
+     - partition hand-off
+   * - Top GDS of the earlier floorplan
+     - R23's database, whose GDS the hand-off run delivered, failed DRC and
+       LVS on wire segments that the ECO stage's extraction had removed.
+     - R24
+   * - Setup at SS, top
+     - -55.8 ps on 93 endpoints (R18), -25.7 ps on 2 endpoints after the
+       threshold swap, on paths to the chip enable of the retry banks
+     - R19, R24, earlier floorplan
+   * - Hold at FF, top
+     - -6.4 ps on 89 endpoints in ``func`` and -17.9 ps on 93 endpoints in
+       ``shift``, into the partitions' pins
+     - R19, earlier floorplan
+   * - ``core_clk`` insertion and skew
+     - 600.7 ps and 136.5 ps at SS against 600 ps and 100 ps
+     - R19, earlier floorplan
+   * - Port registers from their mean clock
+     - 52.4 ps at SS on 45 of 1,466 against 50 ps
+     - R19, earlier floorplan
+   * - Slew at SS
+     - 71 pins over 320 ps, worst 527.5 ps
+     - R19, earlier floorplan
+   * - Flat hold at FF
+     - -19.8 ps on 534 endpoints from the top's lane bus into the
+       partitions, which the partition view does not show to the top
+     - R19, earlier floorplan
+   * - ``rxclk`` insertion with the top stage
+     - The partition's tree takes up to 101.8 ps at SS of the 200 ps counted
+       from the die pin. The strip buffer and its wires are not measured.
+     - lane-table run, earlier floorplan
+   * - Receive window and transmit skew through the strip
+     - The spread between a lane's strip buffers adds to the capture spread
+       and to the data-to-``txclk`` skew. Not measured.
+     - none yet
+   * - IR drop in the strip
+     - The strip's rails are fed along the rows from up to 82 um away. Not
+       analysed.
+     - none yet
+   * - Lane ports and nets
+     - In the earlier floorplan the 525 lane ports meet the partition pins by
+       abutment, so the sign-off command counts them as ports without a
+       buffer and their nets as nets without parasitics. The strip gives
+       each port its own buffer and wire.
+     - R19, earlier floorplan
+   * - Top SPEF of the earlier floorplan
+     - 563 drivers without parasitics, the 528 lane nets and 35 nets without
+       a load. These are the inputs ``hwdata[31:16]`` and ``htrans[0]``,
+       which the netlist leaves unconnected, 10 output bits of the sequence
+       table and the 8 bits of ``ev_tx_timeout`` in replay control.
+     - hand-off run
+   * - Top GDS outline
+     - The M7 supply straps reach 0.009 um below the south edge of the die.
+     - hand-off run, earlier floorplan
+   * - Top own cells
+     - 150,661 at synthesis, about seven times the estimate
+     - R19
+   * - Packed receive stream
+     - The bench's directed receive runs (``x8``, ``x4x4``, ``workload``)
+       and the rule that a clean run fails on any discard, Nak or replay
+       have not run on the final RTL.
+     - to be run
+   * - Receive stall bound
+     - The transaction layer may hold ``tl_rx_ready`` low for 32 cycles in
+       any 700. With rows taken per beat, the design specification
+       (section 4.2) estimates that x8 back-to-back 256-byte writes under
+       that bound gain about 19 rows of the hold buffer a window and fill
+       it after about four windows. The directed runs cover three windows.
+     - to be run
