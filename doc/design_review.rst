@@ -9,9 +9,9 @@ The plan was reviewed before design work, in independent passes that had only
 the requirements and the plan. Each finding below was worked as a concrete case
 through the plan, the plan was fixed, and the fix is carried by the
 specification (the plan document). A second review of the plan added the cases
-R2-1 to R2-5. The last column names the test or run that covers each case. A
-run named there that has not been executed yet says so in the README's open
-items.
+R2-1 to R2-5, and the review of the changes after the RTL freeze added PF-1
+to PF-5. The last column names the test or run that covers each case, and
+says "to be run" where that run has not been made on the present RTL.
 
 2 First review
 ==============
@@ -82,7 +82,8 @@ The findings of the first review are listed in the following table.
        unacknowledged.
      - Run ``workload`` (receive figure 978) and run ``x2x2x2x2`` (port 2's
        credits withheld while the others flow, ready stalls up to 32
-       cycles). Both pass, but see R2-2.
+       cycles). Both pass on the frozen RTL. The stall bound is now set per
+       window (PF-3), and both runs are to be run on the present RTL.
    * - DR-7
      - Depth 24 crossing FIFO. The pointer wrap from 47 to 0 changed three
        bits at once.
@@ -205,12 +206,16 @@ below. Each was worked through the specification as it now stands.
        the hold buffer gains about 0.17 rows a cycle and overflows after about
        750 cycles under legal traffic.
      - high
-     - Not fixed. Packing several TLPs into one ``tl_rx_`` beat needs up to
-       two starts and two ends a beat with position markers, which changes the
-       receive interface. The limit is stated in the interface specification.
-     - Open. Seen in the ``workload`` run: with ``tl_rx_ready`` always high
-       the hold buffer still discards 4 to 10 TLPs a port in 8,000 cycles,
-       which the partner replays.
+     - Fixed by the packed stream. The ``tl_rx_`` stream is packed at DW
+       boundaries, with up to two TLP starts and two ends a beat marked by
+       ``tl_rx_start``, ``tl_rx_end`` and ``tl_rx_start_port`` (interface
+       specification, section 3.5), so it carries more TLP DWs a beat than
+       the link delivers. The hold buffer takes its rows per beat (PF-1,
+       PF-2).
+     - On the frozen RTL the ``workload`` run discarded 4 to 10 TLPs a port
+       in 8,000 cycles with ``tl_rx_ready`` always high, which the partner
+       replayed. The ``workload`` run now fails on any discard (PF-4), and
+       is to be run on the present RTL.
    * - R2-3
      - The transaction layer drops ``tl_tx_valid`` for some cycles inside a
        TLP. The STP with the full length has gone out and the framer fills IDL
@@ -241,3 +246,88 @@ below. Each was worked through the specification as it now stands.
        in the CAPABILITY register. A received TLP above it is malformed.
      - Bench runs ``workload`` and ``gap``: mostly 256-byte TLPs on all
        eight ports at once. Both pass.
+
+4 Review of the changes after RTL freeze
+========================================
+
+The packed receive stream, the hold buffer's row handling, the stall bound
+of ``tl_rx_ready`` and the buffer of each lane port on the strip below the
+partitions were reviewed together, each as a concrete case. The faults found
+are listed below. None of the runs named in the last column has passed on
+the present RTL yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PF-1
+     - Eight x1 ports receive back-to-back 256-byte writes in step. The
+       hold buffer freed its rows only in the order written, so a row whose
+       TLP was still waiting for egress kept every later row in use. The
+       traffic needs an estimated 150 of the 128 rows, so TLPs were
+       discarded under legal traffic.
+     - high
+     - Each beat takes a row from a free list. The rows of a TLP are linked,
+       and each row goes back to the list as soon as every TLP in it has
+       left or been discarded, in any order. The estimated peak on this
+       traffic is about 85 rows, and 115 with one 32-cycle stall of
+       ``tl_rx_ready``.
+     - Run ``workload``, eight x1 ports with mostly 256-byte TLPs, then its
+       directed sweep from eight partners in step for 2,100 cycles. The run
+       fails on any TLP discarded for a full hold buffer. To be run.
+   * - PF-2
+     - x4x4, a 20-DW write on port 0 with 3-DW reads on port 1. Packed rows
+       interleaved the beats of both ports, so the write's DWs did not
+       follow one another in the buffer and a row could not be freed until
+       both ports had emptied it.
+     - high
+     - A row holds one beat of one port, with its DWs at their beat
+       positions, and the rows of a TLP are linked.
+     - Run ``x4x4``: 20-DW writes on port 0 and 3-DW reads on port 1 for
+       2,100 cycles, with ``tl_rx_ready`` low for 32 cycles in every 700,
+       and every TLP compared with the one sent on its port. To be run.
+   * - PF-3
+     - x8. The stall rule bounded only the length of a ``tl_rx_ready``
+       stall, so 32 low cycles in every 200 were legal, and by estimate
+       that traffic fills the hold buffer in about 1,000 cycles.
+     - high
+     - At most 32 low cycles within any window of 700 cycles. The window
+       follows from the 256-byte payload, as the time in which the stream
+       drains the DWs that one stall leaves behind (interface specification,
+       section 3.5).
+     - The testbench checks the bound in every cycle. Runs ``x8``,
+       ``x4x4`` and ``workload`` stall for exactly 32 cycles in every 700 at
+       +300 ppm. To be run. The window was derived in DWs. With rows taken
+       per beat, the design specification (section 4.2) estimates that x8
+       back-to-back 256-byte writes under this bound gain about 19 rows a
+       window and fill the buffer after about four windows. The directed
+       runs cover three windows with a length sweep, so they do not test
+       that case, which stays open.
+   * - PF-4
+     - The ``workload`` figure counts link beats. Replayed TLPs fill link
+       beats as well, so ``rx_beats_per_kcycle`` stays near 982 while the
+       hold buffer discards TLPs and the partner replays them, and the run
+       passed with R2-2 open.
+     - high
+     - The ``workload`` run, and every other run that injects no error,
+       fails on any discard, Nak or replay in either direction, as counted
+       by the partner and by the PORT_COUNT and PORT_DISCARD registers.
+     - Run ``workload``, with runs ``x8``, ``x4x4``, ``ppm`` and
+       ``resets``. To be run.
+   * - PF-5
+     - A lane port's buffer on the strip adds a stage of the top ahead of
+       the partition pin. A partition tree built to the full 200 ps of
+       ``rxclk`` insertion, with that stage added, exceeds the limit at the
+       die port.
+     - medium
+     - The top's stage and the partition's tree share the 200 ps, counted
+       from the die port. The partition's tree measured about 102 ps at SS
+       (lane-table run of the integration datasheet, section 5.3, with no
+       top stage), which leaves about 98 ps for the buffer and its wires.
+     - The per-lane table, which counts ``rxclk`` insertion from the die
+       port, on the first routed top with the strip. To be run.
