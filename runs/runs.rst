@@ -1,6 +1,6 @@
-========================
+=========================
 Murmanite-DLL run records
-========================
+=========================
 
 1 Table of runs
 ===============

@@ -1,6 +1,6 @@
-==========================================
+============================================
 R01 lane_pair: first synthesis and placement
-==========================================
+============================================
 
 The partition was synthesized from the first complete RTL with
 ``RX_FIFO_DEPTH`` at 16 and then at 8, and placed on a 78.2 x 97.2 um

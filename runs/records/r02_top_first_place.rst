@@ -1,6 +1,6 @@
-========================================
+================================================
 R02 murmanite_dll: first synthesis and placement
-========================================
+================================================
 
 The top was synthesized with the partition as a black box and placed with the
 partition's abstract and SS timing model, on a 359.4 x 269.5 um die (4:3),

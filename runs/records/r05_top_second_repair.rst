@@ -1,6 +1,6 @@
-==============================================
+===========================================
 R05 murmanite_dll: second setup repair pass
-==============================================
+===========================================
 
 R04 ended with 2,084 failing endpoints, most of them on the framer's take
 decision, and only 3.4% SLVT cells. The first ``repair_timing`` pass had
@@ -14,6 +14,8 @@ about 4 minutes.
 
    before_second_repair: setup WNS -74.6 ps, TNS -68866.6 ps
    second_repair: setup WNS -37.1 ps, TNS -10505.9 ps
+
+The figures before and after the second pass are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,8 @@ five at the top) and gated each chain end with ``scan_mode``.
    lane_pair      scan:  setup WNS -39.2 ps, TNS -2416.1 ps
    murmanite_dll  place: setup WNS -37.0 ps, TNS -9251.1 ps
 
+The placed figures of both levels are listed below.
+
 .. list-table::
    :header-rows: 1
 

@@ -66,7 +66,7 @@ The final stage then filled the rows, extracted the parasitics (154,258
 nets) and wrote the database, netlist, SPEF, both modes' SDC and a GDS
 merged with the partition's (about 300 MB), in about 27 minutes. Not
 measured in this run: timing with the extracted parasitics (the stage's
-corner reports were still running at this landing), the flat hierarchy on
+corner reports were still running when this record was written), the flat hierarchy on
 routed inputs, DRC and LVS of the top's GDS, and the top's whole sign-off
 run. Hold at FF was -227 ps at
 global route with no repair there, so the routed top is not expected to

@@ -1,6 +1,6 @@
-====================================
+===========================================
 R13 murmanite_dll: first whole sign-off run
-====================================
+===========================================
 
 ``signoff run signoff/murmanite_dll.toml`` ran whole on R11's routed top
 (RTL of commit ``82f827e``, flow of commit ``7da4280``) with the partition's

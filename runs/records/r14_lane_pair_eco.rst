@@ -1,6 +1,6 @@
-=====================================
+=======================================
 R14 lane_pair: ECO and second whole run
-=====================================
+=======================================
 
 The partition's first whole run (R10) missed on slew at 76 pins, on the
 scan outputs' port buffers and on 1.6 ps of setup. The new eco stage

@@ -1,6 +1,6 @@
-===========================================
+===============================================
 R15 to R17 lane_pair: slew closure and sign-off
-===========================================
+===============================================
 
 R14 left 18 pins at 327 ps against the 320 ps slew limit at SS. A second
 ECO with the slew margin raised from 20% to 35% (R15) left the same 18 pins

@@ -1,6 +1,6 @@
-====================================
+=============================================
 R18 murmanite_dll: rebuild from the fixed RTL
-====================================
+=============================================
 
 The top was rebuilt from synthesis after the two post-freeze RTL fixes
 (commits ``3dc5b94`` and ``3481585``), with the flow of commit ``687897d``:

@@ -1,6 +1,6 @@
-====================================
+===============================================
 R19 murmanite_dll: whole run on the rebuilt top
-====================================
+===============================================
 
 ``signoff run signoff/murmanite_dll.toml --record`` ran whole on the top of
 R18 (RTL of commit ``3481585``, flow of commit ``687897d``), detailed-routed

@@ -1,6 +1,6 @@
-====================================
+==================================================
 R20 murmanite_dll: ECO on the extracted parasitics
-====================================
+==================================================
 
 The ECO stage (``eco.tcl`` of commit ``c2fcfb2``, then ``route_detail.tcl``)
 ran on the routed top of R18. It extracted the routed database, freed the

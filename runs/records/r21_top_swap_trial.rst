@@ -1,6 +1,6 @@
-=============================================
+==============================================
 R21 murmanite_dll: threshold-swap trial on R18
-=============================================
+==============================================
 
 The routed database of R18 was taken through the new ``eco.tcl`` (commit
 ``e2fc876``, with the hold pass of the commit that follows it) in a
@@ -46,7 +46,7 @@ launching register, so only placement or routing can mend it. The hold
 misses at FF end on partition pins behind short paths whose cells are
 registers or already RVT, so a swap cannot slow them.
 
-The same session confirmed with signoff 1.6d that the two rows marked
-``tool:`` still fail as before on R18's database: 528 lane nets without
-parasitics and 525 lane ports without a buffer of their own (``signoff run
---only parasitics,electrical``, 32 minutes).
+A run of signoff 1.6d on R18's database (``signoff run --only
+parasitics,electrical``, 32 minutes) confirmed that the two rows marked
+``tool:`` still fail as before: 528 lane nets without parasitics and 525
+lane ports without a buffer of their own.

@@ -1,6 +1,6 @@
-===========================================================
+=============================================================
 R22 murmanite_dll: pin buffers, open SRAM tops, wider margins
-===========================================================
+=============================================================
 
 The top was taken again from its scan database (R18's) with the flow of
 commit ``e2fc876``. Four changes went in together:
@@ -71,6 +71,6 @@ two of them into ``u_tx_ingress``. Because the shift-mode session does not
 time the functional paths, nothing stopped it.
 
 The next run keeps the pin buffers, drops the SRAM-top adjustment and
-returns the shift-mode margin to 5 ps. It was not started in this pass,
-because the whole pass from the clock tree to a whole sign-off run takes
-about five hours.
+returns the shift-mode margin to 5 ps. It has not been started, because
+the flow from the clock tree through a whole sign-off run takes about five
+hours.

@@ -1,6 +1,6 @@
-=========================================
+============================================
 R23 murmanite_dll: threshold-swap ECO on R18
-=========================================
+============================================
 
 The flow of commit ``8611088`` takes R18's routed top through the eco
 stage (``eco.tcl``) and the final stage, which now opens ``eco``. The

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 R24 murmanite_dll: whole sign-off run of R23's database
-=====================================================
+=======================================================
 
 ``signoff run signoff/murmanite_dll.toml --record -j 8`` ran from a clean
 worktree of commit ``8611088`` on the top of R23 (R18's routing with the
