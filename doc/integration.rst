@@ -278,11 +278,11 @@ run, and section 10.3 gives those of the partition hand-off.
 ------------------------
 
 The block has one supply, ``VDD`` with ``VSS``. The top's supply pins are
-its M7 straps, which cross the whole die except above the keep-out, 34 for
-each net in the earlier floorplan (hand-off run). The chip grid must connect
-to them from above. The partition's supply pins are its M6 straps (18 for
-each net), which the top's M7 straps cross and join with vias. The grid of
-both levels is listed below.
+its M7 straps, which cross the whole die except above the keep-out, and the
+chip grid must connect to them from above. The partition's supply pins are
+its M6 straps, which the top's M7 straps cross and join with vias. The
+hand-off run counted 34 top straps for each net (earlier floorplan) and 18
+partition straps for each net. The grid of both levels is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,8 @@ The SRAM supply pins are M4 rails across each macro, which the M5 straps
 cross. No M5 or M6 strap enters the lane port strip below a partition,
 because the lane wires rise there on M5. The strip's rails are fed along
 the rows from the straps in the channels and at the die's ends, from up to
-82 um away below ``u_pair1`` and ``u_pair2``.
+82 um away below ``u_pair1`` and ``u_pair2`` (design specification, section
+7.6).
 
 4.2 IR drop
 -----------
