@@ -736,13 +736,13 @@ with an error that names the levels left out.
 10.2 Opening the views
 ----------------------
 
-Every file is opened once with the tool that integration would use, and
-the target fails if any open fails or any file is not opened. OpenSTA reads
-the Liberty views, the netlist, the SPEF of a corner and the SDC of a mode
-of each level together, one session for each corner and mode, with the top
-linked to the partition's Liberty view of that corner, and runs
-``report_checks``. OpenSTA also reads every Liberty view alone, KLayout
-the GDS and OpenROAD the LEF. The results of the hand-off run are listed
+Every file is opened with the tool that integration would use, and the
+target fails if any open fails or any file is not opened. OpenSTA reads the
+netlist of each level with the SPEF of a corner and the SDC of a mode, one
+session for each corner and mode, with the top linked to the partition's
+Liberty view of that corner, and runs ``report_checks``. OpenSTA also reads
+every Liberty view of both levels in one session, KLayout the GDS and
+OpenROAD the LEF. The results of the hand-off run are listed
 below (earlier floorplan).
 
 .. list-table::
