@@ -51,9 +51,10 @@ datasheet, and they are listed below.
        corner. The per-lane table, committed with its generator.
    * - partition hand-off
      - ``make handoff HANDOFF_LEVELS=lane_pair``
-     - see section 10.3
-     - The partition rebuilt through its final stage from the present
-       sources. Its views, manifest, floorplan report and scan chains.
+     - ``c122c86``
+     - The partition rebuilt through its final stage from the sources of
+       ``687897d``, which are unchanged at ``c122c86`` (every stage stamp
+       current). Its views, manifest, floorplan report and scan chains.
 
 2 Outline and placement
 =======================
@@ -267,9 +268,9 @@ the transmit bits from ``tx_data_n[0]``, at a pitch of 0.528 um or more.
 
 The partition is 78.192 x 97.200 um. Its 132 lane pins are on M5 on its
 south edge, and its 615 core-side pins are on M3 (308) and M5 (307) on its
-north edge, facing the lane-bus registers of the top. Its supply pins are on
-M6. These figures are from the partition's floorplan report of the hand-off
-run, and section 10.3 gives those of the partition hand-off.
+north edge, facing the lane-bus registers of the top. Its supply pins are its
+M6 straps, 18 for each net. These figures are from the floorplan report of
+the partition hand-off, and the hand-off run read the same.
 
 4 Power
 =======
@@ -281,8 +282,9 @@ The block has one supply, ``VDD`` with ``VSS``. The top's supply pins are
 its M7 straps, which cross the whole die except above the keep-out, and the
 chip grid must connect to them from above. The partition's supply pins are
 its M6 straps, which the top's M7 straps cross and join with vias. The
-hand-off run counted 34 top straps for each net (earlier floorplan) and 18
-partition straps for each net. The grid of both levels is listed below.
+hand-off run counted 34 top straps for each net (earlier floorplan), and the
+partition hand-off 18 partition straps for each net. The grid of both levels
+is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +577,10 @@ chains at its ports: its own chains 0 to 3 on ``core_clk`` and 4 on
 ``core_clk``, then one on ``rxclk_2k`` and one on ``rxclk_2k+1``). Every
 chain shifts on its own clock pin at 10.0 ns in ``shift`` mode, and
 ``scan_mode`` gates every chain end. The reset synchronizer flops are left
-off the chains. The chains are listed below, as the hand-off run traced them
-from each ``scan_out`` port back to its ``scan_in`` port through the
-delivered netlists.
+off the chains. The chains are listed below, as they were traced from each
+``scan_out`` port back to its ``scan_in`` port through the delivered
+netlists, the top's by the hand-off run and the partition's by the partition
+hand-off (6 of 6 traced).
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +730,9 @@ views hold clocks only. Drivers, derates and uncertainty are left to the
 level above, which would otherwise count them twice.
 
 ``make handoff`` takes each level's final files as the build holds them and
-never enters a stage. It stops at once, naming the missing files, when a
-level has no final database, netlist, SPEF, GDS, DEF or SDC. It compares
+never enters a stage. It removes the previous hand-off first, and stops at
+once, naming the missing files, when a level has no final database,
+netlist, SPEF, GDS, DEF or SDC. It compares
 every stage stamp with the present sources and writes the result into the
 manifest. ``HANDOFF_LEVELS`` limits it to some levels, and it then ends
 with an error that names the levels left out.
@@ -812,7 +816,59 @@ drive no load.
 10.3 Partition hand-off
 -----------------------
 
-The partition hand-off has not run yet.
+The partition was rebuilt through its final stage and its views (R17's
+sources, see section 1), and ``make handoff HANDOFF_LEVELS=lane_pair`` ran
+on that build in 161 s. It wrote 11 files, opened every one of them without
+a failure and then ended with an error, because the top was left out. The
+results of the opens are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Files
+     - Tool
+     - Result
+   * - ``lane_pair.v``, ``lane_pair_{ss,tt,ff}.spef``, ``lane_pair_func.sdc``,
+       ``lane_pair_shift.sdc``
+     - OpenSTA
+     - clean in all 6 sessions, 130,719 cells and 5 clocks. The fillers and
+       taps link as black boxes.
+   * - ``lane_pair_{ss,tt,ff}.lib``
+     - OpenSTA
+     - clean, 781 pins in each view
+   * - ``lane_pair.lef``
+     - OpenROAD
+     - clean, 749 pins, 78.192 x 97.200 um, obstructions on M1 to M6
+   * - ``lane_pair.gds``
+     - KLayout
+     - clean, 126 cells, one top cell with the LEF's outline
+
+The worst slack that each OpenSTA session read is given below. It equals the
+figures of R16 and of the hand-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``
+     - SS, TT, FF
+     - 13.3, 13.6, 13.2
+     - 26.2, 15.6, 8.3
+   * - ``shift``
+     - SS, TT, FF
+     - 7.4, 264.7, 407.1
+     - 12.9, 11.0, 5.6
+
+Each session found one driver without parasitics, the root buffer
+``clkbuf_0_core_clk``, whose output net has no load in the netlist. The SS
+and FF Liberty views and the LEF are byte-identical to the views that the
+partition's build wrote with eight threads, and the TT view holds the same
+lines in another order.
 
 11 Known limits and open items
 ==============================
@@ -829,8 +885,12 @@ hand-off views are listed below.
      - State
      - Run
    * - Routed top with the strip
-     - No routed database of the top exists on the present sources, so
-       ``make handoff`` fails for the top and delivers no top view.
+     - No routed database of the top exists on the present sources.
+       ``make handoff`` of both levels stops before copying any file and
+       names the top's missing final files, so no top view is delivered.
+     - partition hand-off
+   * - Unloaded clock buffer in the partition
+     - The root buffer ``clkbuf_0_core_clk`` drives a net without a load.
      - partition hand-off
    * - Top GDS of the earlier floorplan
      - R23's database, whose GDS the hand-off run delivered, failed DRC and

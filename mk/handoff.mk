@@ -208,11 +208,12 @@ handoff-opens: $(HANDOFF_STA_OPENS) $(HANDOFF_OTHER_OPENS)
 
 # The stage rules are never entered: the final files are taken as the build
 # holds them, and the stamp check records whether make would rebuild them.
-# A hand-off of some levels only ends in an error, after its manifest.
+# A hand-off of some levels only ends in an error, after its manifest. The
+# previous hand-off is removed first, so that a failed one leaves none.
 HANDOFF_LEFT_OUT := $(filter-out $(HANDOFF_LEVELS),$(LEVELS))
 
 handoff:
-	@start=$$(date +%s); \
+	@start=$$(date +%s); rm -rf $(HANDOFF_DIR); \
 	$(MAKE) --no-print-directory handoff-inputs && \
 	$(MAKE) --no-print-directory handoff-take && \
 	$(MAKE) --no-print-directory handoff-stamps && \
