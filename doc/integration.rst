@@ -732,10 +732,10 @@ level above, which would otherwise count them twice.
 ``make handoff`` takes each level's final files as the build holds them and
 never enters a stage. It removes the previous hand-off first, and stops at
 once, naming the missing files, when a level has no final database,
-netlist, SPEF, GDS, DEF or SDC. It compares
-every stage stamp with the present sources and writes the result into the
-manifest. ``HANDOFF_LEVELS`` limits it to some levels, and it then ends
-with an error that names the levels left out.
+netlist, SPEF, GDS, DEF or SDC. It compares every stage stamp with the
+present sources and writes the result into the manifest. ``HANDOFF_LEVELS``
+limits it to some levels, and it then ends with an error that names the
+levels left out.
 
 10.2 Opening the views
 ----------------------
@@ -746,8 +746,8 @@ netlist of each level with the SPEF of a corner and the SDC of a mode, one
 session for each corner and mode, with the top linked to the partition's
 Liberty view of that corner, and runs ``report_checks``. OpenSTA also reads
 every Liberty view of both levels in one session, KLayout the GDS and
-OpenROAD the LEF. The results of the hand-off run are listed
-below (earlier floorplan).
+OpenROAD the LEF. The results of the hand-off run are listed below
+(earlier floorplan).
 
 .. list-table::
    :header-rows: 1
