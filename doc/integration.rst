@@ -733,9 +733,12 @@ level above, which would otherwise count them twice.
 never enters a stage. It removes the previous hand-off first, and stops at
 once, naming the missing files, when a level has no final database,
 netlist, SPEF, GDS, DEF or SDC. It compares every stage stamp with the
-present sources and writes the result into the manifest. ``HANDOFF_LEVELS``
-limits it to some levels, and it then ends with an error that names the
-levels left out.
+present sources and writes the result into the manifest. The run and
+commit of each level's final stage are given on the command line
+(``HANDOFF_RUN_lane_pair``, ``HANDOFF_COMMIT_lane_pair`` and the same for
+the top), because the build folder does not record them, and the target
+stops without them. ``HANDOFF_LEVELS`` limits it to some levels, and it then
+ends with an error that names the levels left out.
 
 10.2 Opening the views
 ----------------------
