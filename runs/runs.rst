@@ -265,3 +265,33 @@ repository when the run was made.
      - DRC and LVS fail (wires lost in R23)
      - 23,512
      - ``records/r24_top_swap_signoff.rst``
+   * - R27
+     - murmanite_dll
+     - synthesis with register names kept, RTL comparison of the unplaced netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``records/r27_register_names.rst``
+   * - R29
+     - murmanite_dll
+     - parasitic correlation on R18's routed database
+     - -88.0 on a fresh global route; +3.8 in the resizer's estimate
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``records/r29_parasitic_correlation.rst``
+   * - R30
+     - lane_pair
+     - rebuilt from synthesis, whole run with the new limits: SIGNOFF PASS
+     - +7.4
+     - 0
+     - +5.8
+     - 0
+     - 0 router violations, DRC passes
+     - 4,518
+     - ``records/r30_lane_pair_rebuild.rst``
