@@ -1,6 +1,6 @@
-===================================
+=====================================
 Murmanite-DLL interface and registers
-===================================
+=====================================
 
 1 Overview
 ==========
