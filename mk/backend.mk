@@ -1,5 +1,5 @@
 # ============================================================================
-# backend.mk  Scan, clock tree, routing and final stages of each level
+# backend.mk  Scan, clock tree, routing and final stages
 # ============================================================================
 
 BACKEND_COMMON := $(FLOW_COMMON) $(addprefix $(FLOW_DIR)/common/,backend.tcl clocks.tcl)

@@ -1,5 +1,5 @@
 # ============================================================================
-# slvt_swap.tcl  Copy of a level with two cells in five made SLVT
+# slvt_swap.tcl  Level copy with two cells in five made SLVT
 # ============================================================================
 
 read_db $::env(ODB)
