@@ -206,11 +206,12 @@ below. Each was worked through the specification as it now stands.
        the hold buffer gains about 0.17 rows a cycle and overflows after about
        750 cycles under legal traffic.
      - high
-     - Fixed by the packed stream. The ``tl_rx_`` stream is packed at DW
-       boundaries, with up to two TLP starts and two ends a beat marked by
-       ``tl_rx_start``, ``tl_rx_end`` and ``tl_rx_start_port`` (interface
-       specification, section 3.5), so it carries more TLP DWs a beat than
-       the link delivers. The hold buffer takes its rows per beat (PF-1,
+     - The fix is specified but not yet in the RTL. The ``tl_rx_`` stream
+       is packed at DW boundaries, with up to two TLP starts and two ends a
+       beat marked by ``tl_rx_start``, ``tl_rx_end`` and
+       ``tl_rx_start_port`` (interface specification, section 3.5), so it
+       carries more TLP DWs a beat than the link delivers. The hold buffer
+       takes its rows as the data arrives and frees them in any order (PF-1,
        PF-2).
      - On the frozen RTL the ``workload`` run discarded 4 to 10 TLPs a port
        in 8,000 cycles with ``tl_rx_ready`` always high, which the partner
@@ -300,14 +301,15 @@ the present RTL yet.
        follows from the 256-byte payload, as the time in which the stream
        drains the DWs that one stall leaves behind (interface specification,
        section 3.5).
-     - The testbench checks the bound in every cycle. Runs ``x8``,
-       ``x4x4`` and ``workload`` stall for exactly 32 cycles in every 700 at
-       +300 ppm. To be run. The window was derived in DWs. With rows taken
-       per beat, the design specification (section 4.2) estimates that x8
-       back-to-back 256-byte writes under this bound gain about 19 rows a
-       window and fill the buffer after about four windows. The directed
-       runs cover three windows with a length sweep, so they do not test
-       that case, which stays open.
+     - The testbench is to check the bound in every cycle, and runs
+       ``x8``, ``x4x4`` and ``workload`` are to stall for exactly 32 cycles
+       in every 700 at +300 ppm. To be run. The window follows from the DW backlog of one
+       stall, about 244 DWs, which rows that hold 8 DWs of one port keep in
+       about 31 rows. Rows that hold one link beat each, as in a first
+       version of the rewrite, gain about 19 rows a window on this traffic
+       and fill the buffer after about four windows. The directed runs put
+       one stall in each 700-cycle train and do not test a long series of
+       windows, which stays open.
    * - PF-4
      - The ``workload`` figure counts link beats. Replayed TLPs fill link
        beats as well, so ``rx_beats_per_kcycle`` stays near 982 while the
