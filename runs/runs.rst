@@ -295,3 +295,13 @@ repository when the run was made.
      - 0 router violations, DRC passes
      - 4,518
      - ``records/r30_lane_pair_rebuild.rst``
+   * - R31
+     - murmanite_dll
+     - rebuild from synthesis with the lane-port strip, named registers, retry-bank registers, new tree and margins; through global route
+     - -15.7 after the tree; -106.3 at global route after repair_design
+     - -0.06 after the tree
+     - n/a
+     - 0
+     - n/a
+     - 24,168 after the tree
+     - ``records/r31_top_rebuild.rst``

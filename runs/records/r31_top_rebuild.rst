@@ -1,0 +1,160 @@
+========================================================================
+R31 murmanite_dll: rebuild with lane buffers, named registers and new tree
+========================================================================
+
+The top was rebuilt from synthesis with the flow and RTL of commit
+``846a16e`` at 8 threads (``FLOW_THREADS=8``), on the partition of R30.
+Five changes went in together, each aimed at a miss of R19:
+
+- a strip of the top's rows below the partitions with one ``BUFx4`` per
+  lane port (528), fixed below the partition pin that it serves, and the
+  die at the outline derived at RTL freeze,
+- the top's own synthesis script, which keeps register names (R27),
+- a copy of the retry banks' enable, write and address registers beside
+  each bank, decoded a cycle early, so that the long wire to each bank's
+  pins falls in the stage before (R24's -25.7 ps on ``ce_in``),
+- a clock tree whose partition branches are balanced to the partition's
+  flat insertion, with a buffer beside each partition's ``core_clk`` pin
+  and a driver on the far side of an SRAM for tree nets that cross one,
+- repair at global route on a layer RC scaled to extraction, with the
+  margins of R29 and a second repair on a fresh global route.
+
+The run was made through the clock tree and the global route in this
+pass. Detailed routing, the ECO and the whole sign-off run have not been
+made, so no figure below is extracted.
+
+1 Stages
+========
+
+The figures of each stage are listed below beside those of R18, the last
+rebuild. Slack is at SS in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R18
+     - R31
+   * - Synthesis, cells
+     - 150,674
+     - 161,957 (register names kept, retry-bank registers added)
+   * - Floorplan, die
+     - 357.7 x 268.4 um
+     - 359.424 x 269.568 um, 96,889.2 um², 528 lane buffers
+   * - Placement, setup WNS (ps)
+     - -37.0
+     - -80.3 (``u_tx_ingress/i_shape_err`` from ``tl_tx_data``, ideal clocks)
+   * - Placement, utilization by the plan's definition
+     - 54.5%
+     - 55.3%
+   * - Clock tree and repair, setup WNS (ps)
+     - -59.9
+     - -15.7 (TNS -0.06 ns)
+   * - Hold buffers at the tree, then for shift mode
+     - 2,252, then about 1,200
+     - 1,814, then 1,116
+   * - Global route
+     - 260 s, no congested edge
+     - 614 s, no overflow after 11 extra iterations
+   * - Global route before repair, setup WNS of ``core_clk`` (ps)
+     - -80.6
+     - -226.8 (reset fan-out into ``g_row[1].u_lane_bus``)
+
+2 Clock tree
+============
+
+The partition's insertion was taken from its routed netlist and extracted
+parasitics at the slew that the top delivers to its pin, and the partition
+branches were balanced to it instead of the view's 167.1 ps. Five tree nets
+that crossed a block got a driver on the far side.
+
+.. code-block:: text
+
+   partition flat insertion ss: 4156 registers, 175.4 to 195.7 ps, mean 184.5 ps, at 29.6 ps of slew
+   partition flat insertion ff: 4156 registers, 95.7 to 109.0 ps, mean 101.4 ps, at 18.1 ps of slew
+   block crossings: 5 tree nets split
+
+The estimated arrivals after the tree, with placement parasitics, are
+listed below in ps. The partition registers' arrivals are the pin's arrival
+plus the flat insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers (min, mean, max)
+     - Partition registers (estimated)
+     - Partition pins
+     - Insertion and skew across the hierarchy
+   * - SS
+     - 463.5, 487.1, 509.6
+     - 470.3, 480.9, 491.6
+     - 294.9 to 296.0
+     - 509.6 and 46.1
+   * - FF
+     - 255.9, 269.8, 285.5
+     - 258.4, 265.4, 272.5
+     - 162.7 to 163.5
+     - 285.5 and 29.6
+
+Both are within the 600 ps and 100 ps limits with margin. R19 measured
+600.7 ps and 136.5 ps at SS on its routed hierarchy, with the partitions
+clocked 30 to 60 ps after the top's registers. The flat figures of this
+tree are to be read on its routed hierarchy.
+
+3 Retry-bank enables
+====================
+
+The copies of the enable and address registers beside each bank leave the
+macro inputs with large slack at placement, and the long logic of the next
+read's request now ends on those registers. The slacks below were read at
+placement with placement parasitics and ideal clocks, in a session of its
+own on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup slack at placement (ps)
+   * - Bank inputs (``ce_in``, ``we_in``, ``addr_in``), banks 0 and 1
+     - +638.4 and +640.4
+   * - Bank inputs, banks 2 and 3
+     - +421.8 and +419.4
+   * - ``bank_ce`` registers, from ``u_csr/port_mode`` through the calendar,
+       ingress and replay control (35 cells)
+     - -67.2
+   * - ``bank_addr`` registers
+     - -46.6
+   * - ``bank_we`` registers
+     - -26.4
+
+After the tree the worst setup path of the block was -15.7 ps, and at
+global route, after ``repair_design``, the worst endpoint was
+``bank_ce[0]`` at -106.3 ps. The long wire has left the bank pin, but the
+request logic before the copies is now the block's worst path.
+
+4 Global route
+==============
+
+With both corners loaded the report reads -271.1 ps on ``tx_data``,
+where the forwarded clocks' generated latencies mix the corners, as in
+R18. Of the ``core_clk`` paths the worst was -226.8 ps, the synchronous
+reset from ``u_core_reset`` through a buffer tree with nets of up to 69 fF
+and slews of 360 ps into the lane bus, which had +14.8 ps with placement
+parasitics. ``repair_design`` with the 100 um wire-length limit then
+inserted 3,288 buffers and resized 189 cells (area +1.2%).
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          7905941       2523393           31.92%             0 /  0 /  0
+   global route: 614 s
+   global route: 0 congested edges
+
+5 Not run
+=========
+
+The repair of timing at global route was still running when this record
+was written, and detailed routing, extraction, the ECO, the whole sign-off
+run and the own scripts on the routed hierarchy have not been made. The
+``tool:`` rows for the lane ports have not been tried again.
