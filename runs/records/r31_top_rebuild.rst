@@ -36,8 +36,8 @@ rebuild. Slack is at SS in ``func``.
      - R18
      - R31
    * - Synthesis, cells
-     - 150,674
-     - 161,957 (register names kept, retry-bank registers added)
+     - 150,661
+     - 161,944 (register names kept, retry-bank registers added)
    * - Floorplan, die
      - 357.7 x 268.4 um
      - 359.424 x 269.568 um, 96,889.2 um², 528 lane buffers

@@ -67,7 +67,7 @@ The targets and what was measured are listed below.
 | Hold, partition, every mode and corner | >= 0 ps | +5.8 ps (shift, FF) | R30 |
 | Die area, partition | 7,387 to 7,689 um2 | 7,600.3 um2 | R30 |
 | Die area, top | 94,886 to 98,758 um2 | 96,889.2 um2 (359.424 x 269.568 um) at the floorplan | R31 |
-| Top cells | 280,000 | 161,957 at synthesis | R31 |
+| Top cells | 280,000 | 161,944 at synthesis | R31 |
 | Setup at SS, top, placement parasitics | >= 0 ps | -15.7 ps after the clock tree and its repair | R31 |
 | Setup at SS, top own paths, extracted | >= 0 ps | -55.8 ps on 93 endpoints, TNS -0.91 ns | R19 |
 | Setup at SS after the threshold-swap ECO | >= 0 ps | -25.7 ps on 2 endpoints; that database failed DRC | R24 |
