@@ -204,6 +204,12 @@ The runs are listed in the following table. The x8 row was made by setting
 by setting one decision constant of ``tx_replay_pipe.m`` to 0 in a copy, and
 they show the counterexamples of section 7.
 
+The first two rows are those of ``make model`` on the models of commit
+``3b2235f``, which the models have not changed since. A later ``make model``
+on the same models gave the same state and rule counts in 2 s and 61 s. The
+other rows come from the copies described above, which ``make model`` does
+not run.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 14 16 10 26
