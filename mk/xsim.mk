@@ -15,7 +15,7 @@ XSIM_ELABORATE    := rtl/top/dllp_rx.sv rtl/top/dllp_tx.sv rtl/top/rx_egress.sv
 XSIM_PACKAGES     := $(filter %_pkg.sv,$(RTL_murmanite_dll))
 XSIM_RTL          := $(XSIM_PACKAGES) $(filter-out %_pkg.sv $(XSIM_ELABORATE),$(RTL_murmanite_dll))
 XSIM_MODELS       := $(wildcard rtl/models/*.sv)
-XSIM_CASE         := tests/cases/xsim_unreset_flop.sv
+XSIM_CASE         := tests/cases/xsim_unreset_flop.sv tests/cases/xsim_case_pair.sv
 
 XSIM_ENV = XSIM_DIR=$(XSIM_DIR) XSIM_TIMEOUT=$(XSIM_TIMEOUT) XSIM_ARGS="$(XSIM_ARGS)" \
            IVERILOG=$(IVERILOG) VVP=$(VVP) YOSYS=$(YOSYS) ASAP7_VERILOG=$(ASAP7_VERILOG)
