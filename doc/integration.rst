@@ -70,10 +70,9 @@ side of the PLL keep-out, and the SRAM macros sit below the north edge. The
 x origins of the partitions and macros lie on a 0.432 um grid, which holds
 the M3 and M5 tracks.
 
-The block positions below were read from the earlier floorplan, where the
-die was 1.728 um narrower and 1.188 um lower and the partitions stood on the
-south edge. On the handed-off die every partition origin and the keep-out
-move 0.864 um east, and the partition origins 0.864 um north.
+The block positions below were read from the placed top of R31, which has
+the handed-off outline, with the floorplan report script of the hand-off
+target (``scripts/handoff/floorplan.py`` on the placed DEF).
 
 .. list-table::
    :header-rows: 1
@@ -85,23 +84,23 @@ move 0.864 um east, and the partition origins 0.864 um north.
      - Size (um), orientation
    * - ``u_pair0``
      - ``lane_pair``
-     - 1.296, 0
+     - 2.160, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair1``
      - ``lane_pair``
-     - 85.536, 0
+     - 86.400, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair2``
      - ``lane_pair``
-     - 193.968, 0
+     - 194.832, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair3``
      - ``lane_pair``
-     - 278.208, 0
+     - 279.072, 0.864
      - 78.192 x 97.200, N
    * - ``u_retry_bank0`` to ``3``
      - ``fakeram7_256x256``
-     - x = 24.192, 71.280, 253.152 and 300.240, y = 177.120
+     - x = 24.192, 71.280, 254.880 and 301.968, y = 177.120
      - 33.250 x 84.000, FN, N, FN, N
    * - ``u_seq_table``
      - ``fakeram7_256x32``
@@ -109,18 +108,15 @@ move 0.864 um east, and the partition origins 0.864 um north.
      - 8.360 x 42.000, FN
    * - ``u_rx_hold0`` to ``3``
      - ``fakeregfile_128x64``
-     - x = 225.936 and 240.624, y = 190.080 and 228.960
+     - x = 227.664 and 242.352, y = 190.080 and 228.960
      - 8.360 x 33.600, N
-
-These positions come from the floorplan report of the hand-off run
-(earlier floorplan).
 
 2.2 PLL keep-out
 ----------------
 
 The keep-out is 30.240 x 50.000 um and reaches the die's south edge,
-between ``u_pair1`` and ``u_pair2``, which abut it. In the earlier floorplan
-it spans x = 163.728 to 193.968 um and y = 0 to 50.000 um (hand-off run).
+between ``u_pair1`` and ``u_pair2``. It spans x = 164.592 to 194.832 um and
+y = 0 to 50.000 um (R31, placed).
 It carries a placement blockage and routing obstructions on M1 to M7, so it
 holds no cell and no wire of the block, and the rows of the lane port strip
 stop at it. The top's M7 straps above it stop at its north edge. The top's
