@@ -298,9 +298,9 @@ repository when the run was made.
    * - R31
      - murmanite_dll
      - rebuild from synthesis with the lane-port strip, named registers, retry-bank registers, new tree and margins; through global route
-     - -15.7 after the tree; -106.3 at global route after repair_design
-     - -0.06 after the tree
-     - n/a
+     - -15.7 after the tree; +1.5 after repair on a fresh global route
+     - -0.06 after the tree; 0 at global route
+     - -13.2 (FF, fresh global route, before its hold repair)
      - 0
      - n/a
      - 24,168 after the tree

@@ -59,6 +59,15 @@ rebuild. Slack is at SS in ``func``.
    * - Global route before repair, setup WNS of ``core_clk`` (ps)
      - -80.6
      - -226.8 (reset fan-out into ``g_row[1].u_lane_bus``)
+   * - Global-route repair, in the resizer's running estimate (ps)
+     - +3.8 setup, +5.0 hold, 32 minutes
+     - -8.8 setup (191 endpoints), +5.0 hold, 101 minutes
+   * - Fresh global route of the repaired netlist, setup at SS (ps)
+     - -88.0 (R29, the same netlist as +3.8)
+     - -77.2 (TNS -1.27 ns, 453 endpoints); hold -13.2 ps at FF
+   * - Repair on the fresh global route, setup at SS (ps)
+     - not made
+     - +1.5, 169 cells resized, 10 buffers
 
 2 Clock tree
 ============
@@ -142,7 +151,11 @@ R18. Of the ``core_clk`` paths the worst was -226.8 ps, the synchronous
 reset from ``u_core_reset`` through a buffer tree with nets of up to 69 fF
 and slews of 360 ps into the lane bus, which had +14.8 ps with placement
 parasitics. ``repair_design`` with the 100 um wire-length limit then
-inserted 3,288 buffers and resized 189 cells (area +1.2%).
+inserted 3,288 buffers and resized 189 cells (area +1.2%), and
+``repair_timing`` took setup from -106.3 ps to -8.8 ps in its own running
+estimate. The two took 101 minutes, against 32 in R18, most of it in
+``repair_design`` over all 171,906 nets with the wire-length limit, which
+the resizer reports as shorter than the 151 um at which buffering pays.
 
 .. code-block:: text
 
@@ -150,11 +163,22 @@ inserted 3,288 buffers and resized 189 cells (area +1.2%).
    Total          7905941       2523393           31.92%             0 /  0 /  0
    global route: 614 s
    global route: 0 congested edges
+   global route repair: 6050 s
+   groute_repair_incremental: setup WNS -8.8 ps, TNS -166.9 ps
+   groute_fresh: setup WNS -77.2 ps, TNS -1272.9 ps
+
+A fresh global route of the repaired netlist read 68 ps worse than the
+resizer's running estimate, as R29 found on R18 (+3.8 against -88.0). The
+second repair on that route brought setup to +1.5 ps at SS, with the
+worst endpoints in ``u_tx_lcrc`` and on the retry banks' ``bank_ce``
+registers before it. Hold at FF then missed by 13.2 ps into the partitions'
+``tx_beat_data`` pins, with the 21 ps of hold uncertainty that repair
+gives those pins, and was being repaired when this record was written.
 
 5 Not run
 =========
 
-The repair of timing at global route was still running when this record
-was written, and detailed routing, extraction, the ECO, the whole sign-off
+The hold repair after the fresh global route was running when this record
+was written. Detailed routing, extraction, the ECO, the whole sign-off
 run and the own scripts on the routed hierarchy have not been made. The
 ``tool:`` rows for the lane ports have not been tried again.
