@@ -34,7 +34,7 @@ each bank; a clock tree whose partition branches are balanced to the
 partition's flat insertion with a buffer beside each partition pin; and
 repair margins taken from a correlation of the global-route estimate with
 extraction (R29). R31 was run through the clock tree and global route in
-this pass; its detailed routing, ECO and whole sign-off run are still to
+this pass, where setup reached +1.5 ps at SS on a fresh global route; its detailed routing, ECO and whole sign-off run are still to
 come, so the top's routed figures below are still those of R18 and R19.
 
 The receive path's packed stream and its hold buffer with rows freed in
@@ -69,6 +69,7 @@ The targets and what was measured are listed below.
 | Die area, top | 94,886 to 98,758 um2 | 96,889.2 um2 (359.424 x 269.568 um) at the floorplan | R31 |
 | Top cells | 280,000 | 161,944 at synthesis | R31 |
 | Setup at SS, top, placement parasitics | >= 0 ps | -15.7 ps after the clock tree and its repair | R31 |
+| Setup at SS, top, global-route estimate | >= 0 ps | +1.5 ps after repair on a fresh global route (-77.2 ps before it); hold at FF -13.2 ps before its repair | R31 |
 | Setup at SS, top own paths, extracted | >= 0 ps | -55.8 ps on 93 endpoints, TNS -0.91 ns | R19 |
 | Setup at SS after the threshold-swap ECO | >= 0 ps | -25.7 ps on 2 endpoints; that database failed DRC | R24 |
 | Hold at FF, top, extracted | >= 0 ps | -6.4 ps on 89 endpoints (func); -17.9 ps on 93 endpoints (shift) | R19 |
