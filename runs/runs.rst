@@ -300,7 +300,7 @@ repository when the run was made.
      - rebuild from synthesis with the lane-port strip, named registers, retry-bank registers, new tree and margins; through global route
      - -15.7 after the tree; +1.5 after repair on a fresh global route
      - -0.06 after the tree; 0 at global route
-     - -13.2 (FF, fresh global route, before its hold repair)
+     - +5.0 (FF, fresh global route, after 561 hold buffers)
      - 0
      - n/a
      - 24,168 after the tree

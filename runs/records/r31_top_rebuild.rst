@@ -65,9 +65,9 @@ rebuild. Slack is at SS in ``func``.
    * - Fresh global route of the repaired netlist, setup at SS (ps)
      - -88.0 (R29, the same netlist as +3.8)
      - -77.2 (TNS -1.27 ns, 453 endpoints); hold -13.2 ps at FF
-   * - Repair on the fresh global route, setup at SS (ps)
+   * - Repair on the fresh global route (ps)
      - not made
-     - +1.5, 169 cells resized, 10 buffers
+     - setup +1.5 at SS, hold +5.0 at FF and +19.9 at SS; 169 cells resized, 10 buffers and 561 hold buffers, 24 minutes
 
 2 Clock tree
 ============
@@ -173,12 +173,21 @@ second repair on that route brought setup to +1.5 ps at SS, with the
 worst endpoints in ``u_tx_lcrc`` and on the retry banks' ``bank_ce``
 registers before it. Hold at FF then missed by 13.2 ps into the partitions'
 ``tx_beat_data`` pins, with the 21 ps of hold uncertainty that repair
-gives those pins, and was being repaired when this record was written.
+gives those pins, and 561 hold buffers brought it to +5.0 ps.
+
+.. code-block:: text
+
+   fresh global route repair: 1439 s
+   groute_repair: setup WNS 1.5 ps, TNS 0.0 ps
+   corner   check      WNS ps       TNS ps
+   ss       setup         1.5          0.0
+   ss       hold         19.9          0.0
+   ff       setup       232.3          0.0
+   ff       hold          5.0          0.0
 
 5 Not run
 =========
 
-The hold repair after the fresh global route was running when this record
-was written. Detailed routing, extraction, the ECO, the whole sign-off
+Detailed routing was running when this record was written. Detailed routing, extraction, the ECO, the whole sign-off
 run and the own scripts on the routed hierarchy have not been made. The
 ``tool:`` rows for the lane ports have not been tried again.

@@ -69,7 +69,7 @@ The targets and what was measured are listed below.
 | Die area, top | 94,886 to 98,758 um2 | 96,889.2 um2 (359.424 x 269.568 um) at the floorplan | R31 |
 | Top cells | 280,000 | 161,944 at synthesis | R31 |
 | Setup at SS, top, placement parasitics | >= 0 ps | -15.7 ps after the clock tree and its repair | R31 |
-| Setup at SS, top, global-route estimate | >= 0 ps | +1.5 ps after repair on a fresh global route (-77.2 ps before it); hold at FF -13.2 ps before its repair | R31 |
+| Setup at SS, top, global-route estimate | >= 0 ps | +1.5 ps after repair on a fresh global route (-77.2 ps before it); hold at FF +5.0 ps after 561 hold buffers | R31 |
 | Setup at SS, top own paths, extracted | >= 0 ps | -55.8 ps on 93 endpoints, TNS -0.91 ns | R19 |
 | Setup at SS after the threshold-swap ECO | >= 0 ps | -25.7 ps on 2 endpoints; that database failed DRC | R24 |
 | Hold at FF, top, extracted | >= 0 ps | -6.4 ps on 89 endpoints (func); -17.9 ps on 93 endpoints (shift) | R19 |
