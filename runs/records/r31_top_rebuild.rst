@@ -188,6 +188,7 @@ gives those pins, and 561 hold buffers brought it to +5.0 ps.
 5 Not run
 =========
 
-Detailed routing was running when this record was written. Detailed routing, extraction, the ECO, the whole sign-off
-run and the own scripts on the routed hierarchy have not been made. The
-``tool:`` rows for the lane ports have not been tried again.
+Detailed routing was running when this record was written, so its result,
+extraction, the ECO, the whole sign-off run and the own scripts on the
+routed hierarchy are not part of it. The ``tool:`` rows for the lane ports
+have not been tried again.
