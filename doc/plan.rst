@@ -467,9 +467,10 @@ cells are at most 32% of each level.
 ------------------------------------
 
 The floorplan was redone from the first synthesis. A partition of 4,363 um2
-of placed cells at 58% needs about 7,500 um2, and 78.2 x 97.2 um was chosen
+of placed cells (R01) at 58% needs about 7,500 um2, and 78.2 x 97.2 um was chosen
 so that four partitions, two channels of 6 um and the 30 um keep-out span the
-die's width. The top's cells (20,700 um2 placed) and macros (12,650 um2) at
+die's width. The top's cells (20,700 um2 placed, estimated from the
+18,720 um2 of its first synthesis in R02) and macros (12,650 um2) at
 52% need about 64,000 um2 outside the partitions and the keep-out. With the
 partitions (30,400 um2) and the keep-out (1,500 um2) this gives a die of
 357.7 x 268.4 um, which is 4:3 and holds the top at 52.1% at the floorplan.
