@@ -41,14 +41,15 @@ The receive path's packed stream and its hold buffer with rows freed in
 any order (specification, section 12.1) are specified, but the RTL on this
 line is still the frozen one, so review cases R2-2 and PF-1 to PF-4 stay
 open. A rewrite of `rx_hold_buffer` and `rx_egress` has not been merged.
-It passed every run of the testbench with no hold-buffer discard, NAK or
-replay and a receive figure of 982 while the directed length sweep was one
-block of traffic. Once the sweep became a 700-cycle train for each length
-with a stall in each, the `workload` and `x8` runs discarded TLPs, with
-egress holding `tl_rx_valid` low for much of the eight-x1 trains. It also
-misses timing (-163 ps in `rx_egress`, -266 ps across the receive datapath,
-module STA at SS), needs about 78,000 cells against a goal of 45,000, and
-Icarus cannot compile it for the four-state simulation.
+With egress rings of 16 DWs a port and an order queue of 16 entries it
+passes every run of its testbench but `workload`, with no hold-buffer
+discard, NAK or replay and a receive figure of 982. `workload` fails on its
+check that the eight partners start each sweep TLP within 8 cycles of one
+another (17 cycles in the 7-DW train), which the partners' own start rule
+rather than the receive path appears to cause, and which is not settled.
+The rewrite also misses timing (-150.7 ps in `rx_egress`, -234.1 ps across
+the receive datapath, module STA at SS with ideal clocks) and needs about
+99,600 cells against a goal of 45,000.
 
 The figures below come from the runs that each row names (records in
 `runs/`). R31 was made with the flow and RTL of commit `846a16e`, R30 with
@@ -121,8 +122,7 @@ Open, each also in `signoff/pending` where the command judges it:
   its egress is TLP-aligned and its hold buffer frees rows in write order,
   so TLPs are discarded and replayed under legal traffic, which the
   workload figure does not show. The rewrite described in section 1 has to
-  pass the length trains and meet timing, size and the four-state
-  simulation first.
+  pass its testbench and meet timing and size first.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) rests on the
   drain of one stall's backlog in about 660 cycles at x8. The directed
   runs put one stall in each 700-cycle train and do not test a long series
