@@ -297,11 +297,11 @@ repository when the run was made.
      - ``records/r30_lane_pair_rebuild.rst``
    * - R31
      - murmanite_dll
-     - rebuild from synthesis with the lane-port strip, named registers, retry-bank registers, new tree and margins; through global route
+     - rebuild from synthesis with the lane-port strip, named registers, retry-bank registers, new tree and margins; through detailed route
      - -15.7 after the tree; +1.5 after repair on a fresh global route
      - -0.06 after the tree; 0 at global route
      - +5.0 (FF, fresh global route, after 561 hold buffers)
      - 0
-     - n/a
+     - 0 router violations, 0 antenna faults
      - 24,168 after the tree
      - ``records/r31_top_rebuild.rst``

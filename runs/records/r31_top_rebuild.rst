@@ -19,9 +19,9 @@ Five changes went in together, each aimed at a miss of R19:
 - repair at global route on a layer RC scaled to extraction, with the
   margins of R29 and a second repair on a fresh global route.
 
-The run was made through the clock tree and the global route in this
-pass. Detailed routing, the ECO and the whole sign-off run have not been
-made, so no figure below is extracted.
+The run was made through detailed routing in this pass. Its final stage,
+the ECO and the whole sign-off run have not been made, so no figure below
+is extracted.
 
 1 Stages
 ========
@@ -185,10 +185,30 @@ gives those pins, and 561 hold buffers brought it to +5.0 ps.
    ff       setup       232.3          0.0
    ff       hold          5.0          0.0
 
-5 Not run
+5 Detailed route
+================
+
+The second session (``route_detail.tcl``) routed globally again with no
+congested edge and read shift-mode hold at FF at +3.2 ps, which took one
+hold buffer (R18: 906 buffers for -18.5 ps), since the shift repair after
+the tree already holds the scan paths. Functional hold at FF read +0.5 ps
+on that route. Detailed routing on the script's fourteen threads took 45
+minutes at a peak of about 25 GB and ended with no violation and no
+antenna fault.
+
+.. code-block:: text
+
+   route_shift: setup WNS 481.8 ps, TNS 0.0 ps
+   ff       hold          3.2          0.0
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 1873437.
+   eco: detailed route 2678 s, 0 DRC violations
+   [INFO ANT-0002] Found 0 net violations.
+
+6 Not run
 =========
 
-Detailed routing was running when this record was written, so its result,
-extraction, the ECO, the whole sign-off run and the own scripts on the
-routed hierarchy are not part of it. The ``tool:`` rows for the lane ports
-have not been tried again.
+The final stage (fill, extraction, GDS) was started after the detailed
+route, and its figures are not part of this record. The ECO, the whole
+sign-off run and the own scripts on the routed hierarchy have not been
+made, and the ``tool:`` rows for the lane ports have not been tried again.

@@ -33,9 +33,11 @@ comparison (R27); the retry banks' enable and address registers copied to
 each bank; a clock tree whose partition branches are balanced to the
 partition's flat insertion with a buffer beside each partition pin; and
 repair margins taken from a correlation of the global-route estimate with
-extraction (R29). R31 was run through the clock tree and global route in
-this pass, where setup reached +1.5 ps at SS on a fresh global route; its detailed routing, ECO and whole sign-off run are still to
-come, so the top's routed figures below are still those of R18 and R19.
+extraction (R29). R31 was run through detailed routing in this pass,
+where setup reached +1.5 ps at SS on a fresh global route and the router
+ended with no violation (1,454,710 um of wire). Its extraction, ECO and
+whole sign-off run are still to come, so the top's extracted figures below
+are still those of R18 and R19.
 
 The receive path's packed stream and its hold buffer with rows freed in
 any order (specification, section 12.1) are specified, but the RTL on this
@@ -76,7 +78,7 @@ The targets and what was measured are listed below.
 | Hold at FF, top, extracted | >= 0 ps | -6.4 ps on 89 endpoints (func); -17.9 ps on 93 endpoints (shift) | R19 |
 | Port registers from their mean clock, top | 50 ps | 52.4 ps at SS on 45 of 1,466 | R19 |
 | Slew, top, extracted | 320 ps | 71 pins over at SS, worst 527.5 ps | R19 |
-| Routing, DRC and LVS, top | clean | no router violation, DRC and LVS pass | R19 |
+| Routing, DRC and LVS, top | clean | no router violation, DRC and LVS pass; no router violation or antenna fault after detailed routing | R19; R31 |
 | Gate-level bench, top | all pass | 24 of 24 on the synthesized and final netlists | R19 |
 | core_clk insertion across the hierarchy | 600 ps | 509.6 ps at SS, 285.5 ps at FF, estimated after the tree; 600.7 ps at SS routed | R31; R19 |
 | core_clk skew across the hierarchy | 100 ps | 46.1 ps at SS, 29.6 ps at FF, estimated after the tree; 136.5 ps at SS routed | R31; R19 |
