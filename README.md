@@ -111,12 +111,12 @@ figures, coverage at both levels); constraints of both modes; scan chains
 with their shift simulation; the partition, signed off again with the
 locked limits (R30); the integration datasheet and
 the hand-off target (`make handoff`), tried on the partition; the lane-port
-strip and the clock tree of the top through the clock tree and global route
+strip and the clock tree of the top through detailed routing
 (R31).
 
 Open, each also in `signoff/pending` where the command judges it:
 
-- The top is not routed in detail or signed off with the changes of R31.
+- The top of R31 is routed in detail but not extracted or signed off.
   The figures at SS and FF for setup, hold, slew, port skew, flat timing,
   core_clk insertion and skew, rxclk insertion from the die port, capture
   spread and transmit skew are to be measured on its routed database.
