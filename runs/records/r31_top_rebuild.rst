@@ -19,9 +19,8 @@ Five changes went in together, each aimed at a miss of R19:
 - repair at global route on a layer RC scaled to extraction, with the
   margins of R29 and a second repair on a fresh global route.
 
-The run was made through detailed routing in this pass. Its final stage,
-the ECO and the whole sign-off run have not been made, so no figure below
-is extracted.
+The run was made through detailed routing and its final stage in this
+pass. The ECO and the whole sign-off run have not been made.
 
 1 Stages
 ========
@@ -205,10 +204,37 @@ antenna fault.
    eco: detailed route 2678 s, 0 DRC violations
    [INFO ANT-0002] Found 0 net violations.
 
-6 Not run
+6 Final stage
+=============
+
+The final stage filled, extracted and streamed the GDS. Its own report
+loads both corners in one session, so its ``tx_data`` figures mix the
+corners' forwarded-clock latencies as before and are not judged here. Of
+the ``core_clk`` paths the worst setup endpoint is the ingress shape check
+fed from ``tl_tx_data``, 12.2 ps short, against R19's 55.8 ps, and the
+worst ``core_clk`` hold endpoint has +1.15 ps.
+
+.. code-block:: text
+
+   final: setup WNS -260.8 ps, TNS -65496.4 ps       (tx_data, corners mixed)
+   u_tx_datapath/u_tx_ingress/i_shape_err$_DFF_P_/D   1353.22 1365.47  -12.24 (VIOLATED)
+   u_tx_datapath/u_tx_framer/txb_data[104]$_DFF_P_/SI  294.09  295.24    1.15 (MET)
+   ss core_clk registers                 460.2    481.0    503.3     43.1
+   ss partition core_clk pins            330.8    332.9    335.8      5.0
+   ff core_clk registers                 252.0    265.0    281.8     29.7
+   ff partition core_clk pins            185.5    187.6    190.3      4.8
+
+With the partition's flat insertion at SS (175.4 to 195.7 ps) the
+partition registers sit at about 506 to 532 ps against the top's 460 to
+503 ps, so the estimated insertion across the hierarchy is about 532 ps
+and the skew about 72 ps, within the 600 ps and 100 ps limits. These are
+estimates from the stage report, not the own script's flat figures.
+
+7 Not run
 =========
 
-The final stage (fill, extraction, GDS) was started after the detailed
-route, and its figures are not part of this record. The ECO, the whole
-sign-off run and the own scripts on the routed hierarchy have not been
-made, and the ``tool:`` rows for the lane ports have not been tried again.
+The single-corner reports of the final stage were still running when this
+record was written. The ECO, the whole sign-off run and the own scripts on
+the routed hierarchy (flat timing, clocks, the per-lane table) have not
+been made, and the ``tool:`` rows for the lane ports have not been tried
+again.

@@ -9,14 +9,13 @@ times along the south edge) and the `murmanite_dll` top with nine SRAM
 macros. The design specification, the interface specification and the
 integration datasheet are in `doc/`.
 
-![Placed top level](runs/murmanite_dll_placed.png)
+![Routed top level](runs/murmanite_dll_routed.png)
 
-The placed top of run R31: the four partitions stand on the strip of lane
-buffers along the south edge, with the PLL keep-out between the inner pair,
-and the nine SRAMs in the top band (the red columns are the M7 straps). The
-routed top of the earlier floorplan (R18) is in
-`runs/murmanite_dll_routed.png` and the routed partition in
-`runs/lane_pair_routed.png`.
+The routed top of run R31, with its routing layers M2 to M7 (the red
+columns are the M7 straps). The four partitions stand on the strip of lane
+buffers along the south edge and are left blank, with the PLL keep-out
+between the inner pair. The placed top is in `runs/murmanite_dll_placed.png`
+and the routed partition in `runs/lane_pair_routed.png`.
 
 ## 1 Status
 
@@ -35,9 +34,9 @@ partition's flat insertion with a buffer beside each partition pin; and
 repair margins taken from a correlation of the global-route estimate with
 extraction (R29). R31 was run through detailed routing in this pass,
 where setup reached +1.5 ps at SS on a fresh global route and the router
-ended with no violation (1,454,710 um of wire). Its extraction, ECO and
-whole sign-off run are still to come, so the top's extracted figures below
-are still those of R18 and R19.
+ended with no violation (1,454,710 um of wire). Its final stage extracted it once,
+but its ECO and whole sign-off run are still to come, so most extracted
+figures below are still those of R18 and R19.
 
 The receive path's packed stream and its hold buffer with rows freed in
 any order (specification, section 12.1) are specified, but the RTL on this
@@ -73,7 +72,7 @@ The targets and what was measured are listed below.
 | Top cells | 280,000 | 161,944 at synthesis | R31 |
 | Setup at SS, top, placement parasitics | >= 0 ps | -15.7 ps after the clock tree and its repair | R31 |
 | Setup at SS, top, global-route estimate | >= 0 ps | +1.5 ps after repair on a fresh global route (-77.2 ps before it); hold at FF +5.0 ps after 561 hold buffers | R31 |
-| Setup at SS, top own paths, extracted | >= 0 ps | -55.8 ps on 93 endpoints, TNS -0.91 ns | R19 |
+| Setup at SS, top own paths, extracted | >= 0 ps | -12.2 ps on `core_clk` (`u_tx_ingress`, from `tl_tx_data`), in the final stage's session with both corners loaded; -55.8 ps on 93 endpoints in R19's sign-off run | R31; R19 |
 | Setup at SS after the threshold-swap ECO | >= 0 ps | -25.7 ps on 2 endpoints; that database failed DRC | R24 |
 | Hold at FF, top, extracted | >= 0 ps | -6.4 ps on 89 endpoints (func); -17.9 ps on 93 endpoints (shift) | R19 |
 | Port registers from their mean clock, top | 50 ps | 52.4 ps at SS on 45 of 1,466 | R19 |
