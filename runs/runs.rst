@@ -325,3 +325,13 @@ repository when the run was made.
      - 0 router violations, 0 antenna faults; DRC and LVS pass; static IR drop 1.08%
      - 25,159.1
      - ``records/r33_top_strip_feed.rst``
+   * - R36
+     - both
+     - ``make -j2 signoff`` from a clean checkout of ``9c40744``: partition to its routed views and whole run; top through global route
+     - partition +7.4 (whole run, SIGNOFF PASS); top -276.1 at global route before repair
+     - partition 0; top -135.07 at global route before repair
+     - partition +5.8 (whole run)
+     - 0 (top global route)
+     - partition: 0 router violations, 0 antenna faults
+     - partition 32,371 cells
+     - ``records/r36_clean_rebuild.rst``

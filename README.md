@@ -48,14 +48,14 @@ receive hold-buffer macro, and 0.52% at most on the strip.
 The receive path's packed stream and its hold buffer with rows freed in
 any order (specification, section 12.1) are specified, but the RTL on this
 line is still the frozen one, so review cases R2-2 and PF-1 to PF-4 stay
-open. A rewrite of `rx_hold_buffer` and `rx_egress` is kept apart from
-this line. It passes the whole testbench (24 of 24 bench items), with no
+open. A rewrite of `rx_hold_buffer` and `rx_egress` was made apart from
+this line and was not kept when the machine was replaced. It passed the whole testbench (24 of 24 bench items), with no
 hold-buffer discard, Nak or replay and a receive figure of 982, and `make
-xsim-rtl`. Synthesized alone at the flow's ABC target, its two units take
+xsim-rtl`. Synthesized alone at the flow's ABC target, its two units took
 92,857 cells, about 65,600 more than the frozen ones (11.5% of the top's
 share of the die outline), and trials that cut its egress rings to 8 DW or
 dropped its prefetch hints failed the x8 run with Naks. It meets +100 ps
-of module slack at SS only when synthesized for 700 ps, and leaves 6 of 30
+of module slack at SS only when synthesized for 700 ps, and left 6 of 30
 mutants alive (26 must be caught).
 
 The figures below come from the runs that each row names (records in
@@ -72,7 +72,7 @@ The targets and what was measured are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the release bars | R33 release run (R30 figures) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the release bars; repeated on the clean rebuild R36 | R33 release run (R30 figures), R36 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the release bars | R33 |
 | Setup, partition, every mode and corner | >= 0 ps | +7.4 ps (shift, SS); func +13.3 ps at SS | R30 |
 | Hold, partition, every mode and corner | >= 0 ps | +5.8 ps (shift, FF) | R30 |
@@ -138,15 +138,17 @@ Open, each also in `signoff/pending`:
   layer has room for 127. A TLP handed over after the port has left
   DL_Active counts toward the next link's used credits in `dllp_tx`, and
   its release adds to the allocation too. A fix that cuts the allocation in
-  every cycle of DL_Inactive passes `fc_limits` (seed 1) and the twelve
-  runs that sign-off makes, and is kept apart from this line, because R33
-  carries the frozen RTL and the top has to be rebuilt with it. Those
+  every cycle of DL_Inactive passed `fc_limits` (seed 1) and the twelve
+  runs that sign-off makes, apart from this line, and was not kept when
+  the machine was replaced; it is being made again, with design runs that
+  reach it, and the top has to be rebuilt with it. Those
   twelve runs now check every grant against 127 header and 2,047 data
   credits and pass. With seed 2, `fc_limits` also fails on a SKP ordered
   set sent without EDS after port 3's cut: the block scheduler can decide
   a SKP within two blocks of an x1 stream start, before the written
-  stream, so its EDS is never placed. A registered hold of that SKP makes
-  seed 2 pass and waits for the same rebuild. With seed 5 it fails on a
+  stream, so its EDS is never placed. A registered hold of that SKP made
+  seed 2 pass, with SKP intervals of up to 379 blocks after a stream
+  start, and waits for the same rebuild. With seed 5 it fails on a
   replay that the bench's partner causes by sending an Ack after a newer
   one in the same beat, which a link partner never does.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
@@ -156,13 +158,19 @@ Open, each also in `signoff/pending`:
   which fails).
 - Release 1.0 (`signoff run --release` on each level from one clean
   `make signoff`) has not been made, because the items above are open.
-- `make signoff` from a clean checkout has not been run in one piece. R31
+- `make signoff` from a clean checkout has not been run to its end. R31
   was built through routing and R32 and R33 from the ECO stage on, in build
-  folders of their own. A rebuild of the top from synthesis with the flow
-  of commit `6c79ad1` reached global route (setup -276.1 ps before repair,
-  against R31's -271.1 ps), and its repair was ended by the machine's
-  memory limit while the sign-off runs of R33 shared the machine. A
-  rebuild with the credit fix was then started, and has not finished.
+  folders of their own, which were lost when the machine was replaced. A
+  rebuild of the top from synthesis with the flow of commit `6c79ad1`
+  reached global route (setup -276.1 ps before repair, against R31's
+  -271.1 ps), and its repair was ended by the machine's memory limit. R36
+  is `make -j2 signoff` from a clean checkout of `9c40744`: the partition
+  repeated R30 (same cells, slack and power) and its whole run ended in
+  SIGNOFF PASS with 28 checks, and
+  the top repeated the earlier rebuild through global route (161,957
+  cells, -80.3 ps at placement, -276.1 ps at global route before repair)
+  and was in its repair at global route when this was written
+  (`runs/records/r36_clean_rebuild.rst`).
 
 ## 4 Building and testing
 
