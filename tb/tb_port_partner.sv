@@ -86,6 +86,10 @@ module tb_port_partner #(
   int          update_timer;
   bit          fc_dirty [3];
   int          dllp_count;
+  int          acknak_newest;
+  bit          acknak_queued;
+  int          acknak_sent_seq;
+  bit          acknak_sent;
 
   // data link, receive side
   int          next_rcv_seq;
@@ -152,6 +156,10 @@ module tb_port_partner #(
     replay_q          = {};
     replay_timer      = 0;
     dllp_q            = {};
+    acknak_queued     = 0;
+    acknak_newest     = 0;
+    acknak_sent       = 0;
+    acknak_sent_seq   = 0;
     fc2_seen          = 0;
     init_timer        = 0;
     update_timer      = 0;
@@ -434,6 +442,14 @@ module tb_port_partner #(
   function automatic void load_dllp(logic [31:0] body);
     logic [63:0] link;
     bit          checked;
+    int          seq;
+    if (body[7:0] == DLLP_ACK || body[7:0] == DLLP_NAK) begin
+      seq = int'({body[19:16], body[31:24]});
+      if (acknak_sent && !seq_at_or_before(acknak_sent_seq, seq))
+        fail($sformatf("%s partner sends Ack/Nak %0d after %0d", tag(), seq, acknak_sent_seq));
+      acknak_sent_seq = seq;
+      acknak_sent     = 1;
+    end
     link    = dllp_link(body);
     checked = (body[7:0] == DLLP_ACK) || (body[7:4] inside {4'h8, 4'h9, 4'hA});
     if (checked && cfg_dllp_error_every[PORT] > 0) begin
@@ -444,6 +460,19 @@ module tb_port_partner #(
       end
     end
     cur_dws = {link[31:0], link[63:32]};
+  endfunction
+
+  // Ack and Nak go ahead of the flow-control DLLPs but behind every Ack and
+  // Nak already waiting. The design acts on the last of a beat, so one queued
+  // ahead of an older one would leave the newer sequence number unacknowledged.
+  function automatic void queue_acknak(bit nak, int seq);
+    int place;
+    place = 0;
+    while (place < dllp_q.size() && dllp_q[place][7:0] inside {DLLP_ACK, DLLP_NAK})
+      place++;
+    dllp_q.insert(place, acknak_body(nak, seq));
+    acknak_newest = seq;
+    acknak_queued = 1;
   endfunction
 
   // Next packet that fits in room DWs, or none
@@ -938,7 +967,7 @@ module tb_port_partner #(
         note($sformatf("%s TLP seq %0d cut short by a retrain", tag(), seq));
       if (!nak_scheduled) begin
         nak_scheduled = 1;
-        dllp_q.push_front(acknak_body(1, (next_rcv_seq - 1) & 12'hFFF));
+        queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
       end
       return;
     end
@@ -958,7 +987,7 @@ module tb_port_partner #(
           && !nak_scheduled) begin
         nak_scheduled = 1;
         last_nak_seq  = seq;
-        dllp_q.push_front(acknak_body(1, (next_rcv_seq - 1) & 12'hFFF));
+        queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
         partner_naks_sent[PORT]++;
         return;
       end
@@ -975,7 +1004,7 @@ module tb_port_partner #(
       if (!dropped_any)
         fail($sformatf("%s TLP seq %0d skips ahead of %0d", tag(), seq, next_rcv_seq));
       nak_scheduled = 1;
-      dllp_q.push_front(acknak_body(1, (next_rcv_seq - 1) & 12'hFFF));
+      queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
       partner_naks_sent[PORT]++;
     end
   endfunction
@@ -1274,6 +1303,7 @@ module tb_port_partner #(
   // ==========================================================================
 
   function automatic void run_timers();
+    int partial_seq;
     if (dl_state == 0 && tx_state == T_DATA && rx_stream) begin
       dl_state              = 1;
       init_timer            = 0;
@@ -1317,11 +1347,14 @@ module tb_port_partner #(
       // One Ack for an odd sequence number half way into the held ones, so
       // the design frees its retry buffer up to a TLP that is not the last.
       if (cfg_partial_ack[PORT] && unacked >= 8) begin
-        dllp_q.push_front(acknak_body(0, ((next_rcv_seq - 1 - unacked / 2) | 1) & 12'hFFF));
-        cfg_partial_ack[PORT] = 0;
+        partial_seq = ((next_rcv_seq - 1 - unacked / 2) | 1) & 12'hFFF;
+        if (!acknak_queued || seq_at_or_before(acknak_newest, partial_seq)) begin
+          queue_acknak(0, partial_seq);
+          cfg_partial_ack[PORT] = 0;
+        end
       end
       if (!cfg_ack_hold[PORT] && !cfg_drop_all[PORT] && (unacked >= 4 || ack_timer >= 40 || ack_due)) begin
-        dllp_q.push_front(acknak_body(0, (next_rcv_seq - 1) & 12'hFFF));
+        queue_acknak(0, (next_rcv_seq - 1) & 12'hFFF);
         unacked   = 0;
         ack_timer = 0;
         ack_due   = 0;
