@@ -148,9 +148,11 @@ Open, each also in `signoff/pending`:
   a SKP within two blocks of an x1 stream start, before the written
   stream, so its EDS is never placed. A registered hold of that SKP made
   seed 2 pass, with SKP intervals of up to 379 blocks after a stream
-  start, and waits for the same rebuild. With seed 5 it fails on a
-  replay that the bench's partner causes by sending an Ack after a newer
-  one in the same beat, which a link partner never does.
+  start, and waits for the same rebuild. With seed 5 it failed also on a
+  replay that the bench's partner caused by sending an Ack after a newer
+  one in the same beat, which a link partner never does; the partner now
+  sends its Acks and Naks in sequence order and checks that it does, and
+  seed 5 fails only on the credits.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
   x8 only. With eight x1 ports receiving back-to-back 256-byte writes under
   random stalls within the bound, the hold buffer of this line discards
