@@ -387,12 +387,17 @@ port's LINK_ENABLE bit. A type with nothing released advertises 0, which
 means infinite. UpdateFC then carries the cumulative value.
 
 The block also counts the credits of every TLP that the transaction layer
-takes on ``tl_rx_`` (one header credit and one data credit per 4 DW). When a
-port leaves DL_Active, CREDITS_ALLOCATED is cut to the allocation less the
-credits taken since the port last entered DL_Active, which is the space that
-the transaction layer still has free. The next InitFC advertises that value,
-so the transaction layer needs no new release after a retrain. It must
-release the credits of every TLP it takes, including one it drops.
+takes on ``tl_rx_`` (one header credit and one data credit per 4 DW). In
+every cycle in which a port is out of DL_Active, CREDITS_ALLOCATED is cut by
+the credits counted so far and by those of a TLP taken in that cycle, and the
+count is cleared. The allocation then equals the space that the transaction
+layer still has free. A TLP of the old link that is taken after the port has
+left DL_Active is subtracted in this way and never counts toward the next
+link, and a release in the same cycle is still added. A TLP of the new link
+is taken only after its LCRC verdict has moved the port to DL_Active. The
+next InitFC advertises the cut value, so the transaction layer needs no new
+release after a retrain. It must release the credits of every TLP it takes,
+including one it drops.
 
 3.7 AHB-Lite slave
 ------------------
@@ -536,9 +541,10 @@ second cannot be trusted.
 A TS1 or EIOS received in L0, a framing error, a lost block lock, a
 REPLAY_NUM rollover or a cleared LINK_ENABLE bit returns the port to training
 and its data link to DL_Inactive. Its sequence numbers, retry buffer, partner
-credits and held TLPs are discarded. A TLP that is being sent when the port
-leaves L0 is not completed: the rest of its slots carry IDL until the data
-stream ends, and the partner discards it as it enters training.
+credits and held TLPs are discarded, and its receive credits are cut to the
+transaction layer's free space (section 3.6). A TLP that is being sent when
+the port leaves L0 is not completed: the rest of its slots carry IDL until
+the data stream ends, and the partner discards it as it enters training.
 
 6 Link format
 =============

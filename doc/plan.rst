@@ -710,6 +710,16 @@ x1 ports. The synthesized top happened to resolve that index as the RTL
 simulator does, but another synthesis need not. Commit ``3481585`` drops the
 size cast.
 
+A third change came from the bench run ``fc_limits``, which disables every
+port once in mid-traffic and enables it again. ``dllp_tx`` cut the receive
+credit allocation only in the cycle in which the port left DL_Active. A TLP
+that the transaction layer took in that cycle was lost from the count, and
+one taken a few cycles later counted toward the next link, so the first
+InitFC after the cut advertised 128 completion header credits where the
+transaction layer had room for 127. The allocation is now cut in every
+cycle outside DL_Active, including a TLP taken in that cycle, and the used
+counters are held at zero there (interface specification, section 3.6).
+
 12 Changes after RTL freeze
 ===========================
 

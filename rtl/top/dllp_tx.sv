@@ -192,66 +192,51 @@ module dllp_tx
     end
   end
 
-  // Credits received count the TLPs that the transaction layer has taken
-  // since the port last left DL_Active. When it leaves, the allocation is
-  // cut to the free space, allocated less received, because the partner
-  // starts its own count afresh from the next InitFC. A release in that
-  // cycle counts toward the new link.
-  logic [7:0]  was_active;
-  logic [7:0]  leaving;
+  // credits taken and the cut
+  // The used counters hold the credits of the TLPs taken on this link. The
+  // partner counts afresh from the next InitFC, so the allocation is cut to
+  // the free space in every cycle outside DL_Active and the counters are
+  // cleared. A TLP that tl_rx hands over after the exit is then taken off
+  // the allocation, and a release in the same cycle still adds.
   logic [7:0][2:0][7:0]  used_hdr;
   logic [7:0][2:0][11:0] used_data;
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (!rst_n) begin
-        was_active[p] <= 1'b0;
-      end else begin
-        was_active[p] <= (dl_state[p] == DL_ACTIVE);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      leaving[p] = was_active[p] && (dl_state[p] != DL_ACTIVE);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < 8; p++) begin
       for (int t = 0; t < 3; t++) begin
-        if (!rst_n || leaving[p]) begin
-          used_hdr[p][t]  <= 8'd0;
-          used_data[p][t] <= 12'd0;
-        end else if (rx_used_valid && (int'(rx_used_port) == p) && (int'(rx_used_type) == t)) begin
-          used_hdr[p][t]  <= used_hdr[p][t] + 8'd1;
-          used_data[p][t] <= used_data[p][t] + 12'(rx_used_data);
-        end
-      end
-    end
-  end
+        logic        use_here;
+        logic        release_here;
+        logic        cut;
+        logic [7:0]  hdr_used;
+        logic [11:0] data_used;
+        logic [7:0]  hdr_kept;
+        logic [11:0] data_kept;
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < 8; p++) begin
-      for (int t = 0; t < 3; t++) begin
-        logic release_here;
-        logic [7:0]  hdr_left;
-        logic [11:0] data_left;
-
-        // Both sums are formed before the late leaving flag selects one.
+        use_here     = rx_used_valid && (int'(rx_used_port) == p) && (int'(rx_used_type) == t);
         release_here = release_valid && (int'(release_port) == p) && (int'(release_type) == t);
-        hdr_left     = alloc_hdr[p][t] - used_hdr[p][t];
-        data_left    = alloc_data[p][t] - used_data[p][t];
+        cut          = (dl_state[p] != DL_ACTIVE);
+        hdr_used     = used_hdr[p][t] + {7'd0, use_here};
+        data_used    = used_data[p][t] + (use_here ? 12'(rx_used_data) : 12'd0);
+        hdr_kept     = alloc_hdr[p][t] + (release_here ? release_hdr : 8'd0);
+        data_kept    = alloc_data[p][t] + (release_here ? release_data : 12'd0);
+
+        // Both sums are ready before the state flag, which arrives late,
+        // picks one.
         if (!rst_n) begin
+          used_hdr[p][t]   <= 8'd0;
+          used_data[p][t]  <= 12'd0;
           alloc_hdr[p][t]  <= 8'd0;
           alloc_data[p][t] <= 12'd0;
-        end else if (release_here) begin
-          alloc_hdr[p][t]  <= leaving[p] ? (hdr_left + release_hdr) : (alloc_hdr[p][t] + release_hdr);
-          alloc_data[p][t] <= leaving[p] ? (data_left + release_data) : (alloc_data[p][t] + release_data);
-        end else if (leaving[p]) begin
-          alloc_hdr[p][t]  <= hdr_left;
-          alloc_data[p][t] <= data_left;
+        end else if (cut) begin
+          used_hdr[p][t]   <= 8'd0;
+          used_data[p][t]  <= 12'd0;
+          alloc_hdr[p][t]  <= hdr_kept - hdr_used;
+          alloc_data[p][t] <= data_kept - data_used;
+        end else begin
+          used_hdr[p][t]   <= hdr_used;
+          used_data[p][t]  <= data_used;
+          alloc_hdr[p][t]  <= hdr_kept;
+          alloc_data[p][t] <= data_kept;
         end
       end
     end
