@@ -525,8 +525,10 @@ Setting a port's LINK_ENABLE bit starts training on its lanes. The port sends
 TS1 (with an EIEOS first and before every 32nd TS) until it has received eight
 consecutive TS1 or TS2 with its link and lane numbers on every lane, then TS2
 until eight consecutive TS2 have been received and sixteen sent after the
-first one received, then SDS, and starts its data stream. The port is in L0
-once its SDS is sent and every lane's receive data stream has been aligned.
+first one received, then SDS, and starts its data stream. The SDS is placed
+at least 28 blocks before the next SKP ordered set, so up to 28 more TS2 blocks
+can precede it. The port is in L0 once its SDS is sent and every lane's
+receive data stream has been aligned.
 The data link then sends InitFC1 for posted, non-posted and completion credits
 until it has received InitFC1 or InitFC2 of all three types, then InitFC2 until
 it has received an InitFC2, an UpdateFC or a TLP, and then enters DL_Active.
@@ -574,7 +576,10 @@ given here.
        resets the LFSR to its seed.
    * - SKP
      - 12 x AAh, E1h, 3 x 00h. Sent on every lane every SKP_INTERVAL blocks.
-       Received SKP ordered sets of 8 to 24 symbols are removed whole.
+       The interval is exact for SKP_INTERVAL above 28. At 28 or below, a SKP
+       that falls due within 27 blocks of an x1 stream start (fewer at larger
+       widths) waits until that stream can take its EDS. Received SKP ordered
+       sets of 8 to 24 symbols are removed whole.
    * - TS1, TS2
      - 1Eh (TS1) or 2Dh (TS2), link number (the port), lane number within the
        port, 80h, 1Fh, 00h, then 10 x 4Ah (TS1) or 45h (TS2).

@@ -321,6 +321,20 @@ slot with IDL, so a lane never runs dry inside a packet. Before an ordered-set
 block the framer holds back any packet that would cross the block's end,
 places EDS in the block's last DW and requests the ordered set.
 
+Block types are decided 28 blocks ahead of the lanes. A SKP or stream exit
+decided for a port in a stream sets a mark in that port's written stream,
+where the framer places EDS. The mark must lead the written stream by at
+least 88 DW, so that no packet started before it can cross it (72 DW for
+the longest packet, one beat in which it starts and one beat sent in the
+decision cycle). In steady state the lead is at least 96 DW in x1, which is
+28 blocks of 4 DW less the two beats held in the lane buffer. At a stream
+start the written stream runs two beats ahead of the decided one, and in x1
+the decided stream needs 27 blocks to gain the lead. An SDS is therefore
+decided only while the next SKP is at least 28 blocks away. The SKP interval
+then stays exact at the reset value of 370 and at every value above 28,
+and a port can send up to 28 more TS2 blocks before its SDS. An exit waits
+for the lead, and so does a SKP when SKP_INTERVAL is 28 or less.
+
 New TLPs go from the sequencer and ``tx_lcrc`` straight to the framer and are
 written to the retry buffer at the same time. The retry buffer is read only
 for a replay.
@@ -719,6 +733,14 @@ InitFC after the cut advertised 128 completion header credits where the
 transaction layer had room for 127. The allocation is now cut in every
 cycle outside DL_Active, including a TLP taken in that cycle, and the used
 counters are held at zero there (interface specification, section 3.6).
+
+A fourth change came from the same run at seed 2. The block scheduler
+could decide a SKP within two blocks of an x1 stream start, while the
+written stream was still ahead of the decided one, so the mark's distance
+wrapped and port 3 sent SKP ordered sets without EDS after its cut. An SDS
+is now decided only while the next SKP is at least 28 blocks away, and a
+stream exit, or a SKP at an interval of 28 or less, waits until the mark
+leads the written stream by 88 DW (section 4.3).
 
 12 Changes after RTL freeze
 ===========================

@@ -39,6 +39,11 @@ module tx_block_schedule
   // words in front of the end, even for a TLP of 72 DWs in x1.
   localparam int LOOKAHEAD = 28;
 
+  // A mark is pushed only this far ahead of the written stream (DW), so that
+  // no packet started before it can cross it: the longest packet (72 DW),
+  // the beat it starts in and the beat sent in the decision cycle.
+  localparam logic [11:0] MARK_LEAD = 12'd88;
+
   logic [4:0]  ports;
   logic [11:0] block_dw;
 
@@ -81,13 +86,16 @@ module tx_block_schedule
   logic                 skp_due;
   logic                 skp_hold;
   logic                 skp_decide;
+  logic                 skp_far;
   logic [LOOKAHEAD-1:0] skp_line;
   logic                 skp_now;
 
-  // A decision waits while a port in a stream has no free mark entry or too
-  // little data since its last ordered set, because every SKP in a stream
-  // needs its own EDS. Only an interval far below the PCI Express range, or
-  // the first blocks after an SDS, makes it wait.
+  // A decision waits while a port in a stream has no free mark entry, too
+  // little data since its last ordered set or too short a lead for its mark,
+  // because every SKP in a stream needs its own EDS. The last two arise only
+  // in the first blocks of a stream, and a stream starts only while the next
+  // SKP is at least LOOKAHEAD blocks away. Only an interval of LOOKAHEAD
+  // blocks or less therefore makes a decision wait.
   assign skp_due    = (cfg_skp_interval != 10'd0) && (skp_count == 10'd0);
   assign skp_decide = block_next && skp_due && !skp_hold;
   assign skp_now    = block_next && skp_line[LOOKAHEAD-1];
@@ -103,6 +111,15 @@ module tx_block_schedule
         skp_count <= skp_count - 10'd1;
       end
       skp_line <= {skp_line[LOOKAHEAD-2:0], skp_decide};
+    end
+  end
+
+  // The count moves only on a block, so the flag is current at the next one.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skp_far <= 1'b0;
+    end else begin
+      skp_far <= (cfg_skp_interval <= 10'(LOOKAHEAD)) || (skp_count >= 10'(LOOKAHEAD));
     end
   end
 
@@ -141,6 +158,7 @@ module tx_block_schedule
   logic [7:0]  decide_data;
   logic [7:0]  mark_push;
   logic [7:0]  mark_pop;
+  logic [7:0]  lead_short;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -159,16 +177,16 @@ module tx_block_schedule
   end
 
   // decisions for the block LOOKAHEAD blocks ahead
-  assign skp_hold = |(stream_decided & (~data_enough | later_valid));
+  assign skp_hold = |(stream_decided & (~data_enough | later_valid | lead_short));
 
   // An exit mark must fall on a beat boundary, so no word is left in a lane
   // buffer behind it.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       decide_exit[p]  = block_next && !skp_decide && stream_decided[p] && exit_ok[p] && !change_pending[p]
-                     && data_enough[p] && !later_valid[p] && (sched_dw[p][2:0] == 3'd0);
+                     && data_enough[p] && !later_valid[p] && !lead_short[p] && (sched_dw[p][2:0] == 3'd0);
       decide_enter[p] = block_next && !skp_decide && !stream_decided[p] && enter_ok[p] && !change_pending[p]
-                     && !mark_valid[p];
+                     && !mark_valid[p] && skp_far;
       decide_data[p]  = block_next && !skp_decide && stream_decided[p] && !decide_exit[p];
       mark_push[p]    = (skp_decide && stream_decided[p]) || decide_exit[p];
     end
@@ -206,6 +224,22 @@ module tx_block_schedule
         port_room[p] = 7'd127;
       end else begin
         port_room[p] = 7'(mark_distance[p] - 12'd1);
+      end
+    end
+  end
+
+  // lead of the decided stream over the written one
+  // At a stream start the written stream is two beats ahead of the decided
+  // one, which in x1 needs 27 blocks to gain a mark's lead. The flag is
+  // registered off the decision path and counts this cycle's beat.
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      logic [11:0] lead;
+      lead = sched_distance[p] - written_step[p];
+      if (!rst_n) begin
+        lead_short[p] <= 1'b1;
+      end else begin
+        lead_short[p] <= lead[11] || (lead < MARK_LEAD);
       end
     end
   end
