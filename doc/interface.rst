@@ -387,12 +387,17 @@ port's LINK_ENABLE bit. A type with nothing released advertises 0, which
 means infinite. UpdateFC then carries the cumulative value.
 
 The block also counts the credits of every TLP that the transaction layer
-takes on ``tl_rx_`` (one header credit and one data credit per 4 DW). When a
-port leaves DL_Active, CREDITS_ALLOCATED is cut to the allocation less the
-credits taken since the port last entered DL_Active, which is the space that
-the transaction layer still has free. The next InitFC advertises that value,
-so the transaction layer needs no new release after a retrain. It must
-release the credits of every TLP it takes, including one it drops.
+takes on ``tl_rx_`` (one header credit and one data credit per 4 DW). In
+every cycle in which a port is out of DL_Active, CREDITS_ALLOCATED is cut by
+the credits counted so far and by those of a TLP taken in that cycle, and the
+count is cleared. The allocation then equals the space that the transaction
+layer still has free. A TLP of the old link that is taken after the port has
+left DL_Active is subtracted in this way and never counts toward the next
+link, and a release in the same cycle is still added. A TLP of the new link
+is taken only after its LCRC verdict has moved the port to DL_Active. The
+next InitFC advertises the cut value, so the transaction layer needs no new
+release after a retrain. It must release the credits of every TLP it takes,
+including one it drops.
 
 3.7 AHB-Lite slave
 ------------------
@@ -520,8 +525,10 @@ Setting a port's LINK_ENABLE bit starts training on its lanes. The port sends
 TS1 (with an EIEOS first and before every 32nd TS) until it has received eight
 consecutive TS1 or TS2 with its link and lane numbers on every lane, then TS2
 until eight consecutive TS2 have been received and sixteen sent after the
-first one received, then SDS, and starts its data stream. The port is in L0
-once its SDS is sent and every lane's receive data stream has been aligned.
+first one received, then SDS, and starts its data stream. The SDS is placed
+at least 28 blocks before the next SKP ordered set, so up to 28 more TS2 blocks
+can precede it. The port is in L0 once its SDS is sent and every lane's
+receive data stream has been aligned.
 The data link then sends InitFC1 for posted, non-posted and completion credits
 until it has received InitFC1 or InitFC2 of all three types, then InitFC2 until
 it has received an InitFC2, an UpdateFC or a TLP, and then enters DL_Active.
@@ -536,9 +543,10 @@ second cannot be trusted.
 A TS1 or EIOS received in L0, a framing error, a lost block lock, a
 REPLAY_NUM rollover or a cleared LINK_ENABLE bit returns the port to training
 and its data link to DL_Inactive. Its sequence numbers, retry buffer, partner
-credits and held TLPs are discarded. A TLP that is being sent when the port
-leaves L0 is not completed: the rest of its slots carry IDL until the data
-stream ends, and the partner discards it as it enters training.
+credits and held TLPs are discarded, and its receive credits are cut to the
+transaction layer's free space (section 3.6). A TLP that is being sent when
+the port leaves L0 is not completed: the rest of its slots carry IDL until
+the data stream ends, and the partner discards it as it enters training.
 
 6 Link format
 =============
@@ -568,7 +576,10 @@ given here.
        resets the LFSR to its seed.
    * - SKP
      - 12 x AAh, E1h, 3 x 00h. Sent on every lane every SKP_INTERVAL blocks.
-       Received SKP ordered sets of 8 to 24 symbols are removed whole.
+       The interval is exact for SKP_INTERVAL above 28. At 28 or below, a SKP
+       that falls due within 27 blocks of an x1 stream start (fewer at larger
+       widths) waits until that stream can take its EDS. Received SKP ordered
+       sets of 8 to 24 symbols are removed whole.
    * - TS1, TS2
      - 1Eh (TS1) or 2Dh (TS2), link number (the port), lane number within the
        port, 80h, 1Fh, 00h, then 10 x 4Ah (TS1) or 45h (TS2).
