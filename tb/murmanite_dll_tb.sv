@@ -1065,12 +1065,16 @@ module murmanite_dll_tb;
     expect_clean_registers();
   endtask
 
-  // AHB reset and then core reset, each in mid-traffic
+  // AHB reset, core reset and a cut of every port, each in mid-traffic
   task automatic run_resets();
+    cfg_fc_room_check = 1;
     run_ahb_reset();
     start_traffic(1, 1);
     wait_cycles(2000);
     reset_core_in_traffic();
+    cut_links_in_traffic(96, 1536);
+    drain(6000);
+    report_traffic();
   endtask
 
   // Every register field, read-only and write behaviour, unmapped addresses,
@@ -1500,47 +1504,74 @@ module murmanite_dll_tb;
     $display("fc_limits: core reset in traffic, %0d checks failed", error_count - failed);
 
     failed = error_count;
-    cut_links_in_traffic();
+    cut_links_in_traffic(127, 2047);
     drain(6000);
     report_traffic();
     $display("fc_limits: a cut of every port in traffic, %0d checks failed", error_count - failed);
   endtask
 
-  // Each port is disabled once while its partner sends short TLPs, the even
-  // ports among random tl_rx_ready stalls and the odd ones with ready high, so
-  // that the port leaves DL_Active with TLPs in the output stage and with
-  // TLPs taken in the cycles around its exit. The transaction layer first
-  // raises its room to 127 headers and 2,047 data credits of every type, so
-  // that a TLP left out of the free space shows as a grant beyond the limit
-  // as well as beyond the room.
-  task automatic cut_links_in_traffic();
+  // Each port is disabled once while its own partner sends short TLPs and
+  // the other partners pause, behind one tl_rx_ready stall of 20 cycles that
+  // starts 6 to 20 cycles into the write. The port then leaves DL_Active
+  // with its TLPs in the output stage and has TLPs taken in the cycles at and
+  // after its exit. Its releases are withheld from just before the write and
+  // paid while the link is down. Every grant is checked against the room,
+  // and the first InitFC of each type after the cut must advertise exactly
+  // the room (all released less all taken). The room of every port and type
+  // is first raised to fill_hdr and fill_data. At 127 and 2,047 a TLP left
+  // out of the free space also shows as a grant beyond the limit.
+  //
+  // The partners replay after 200 cycles here, because the hold buffer of
+  // this line discards short TLPs under the stall and a paused partner would
+  // otherwise idle through the cut of its own port.
+  task automatic cut_links_in_traffic(int fill_hdr, int fill_data);
     int     waited;
     int     started;
     int     delivered;
+    int     late;
+    int     late_cuts;
     longint room_hdr;
     longint room_data;
     for (int p = 0; p < port_count; p++)
       for (int t = 0; t < 3; t++) begin
         room_hdr  = tl_rx_released_hdr[p][t] - tl_rx_taken_hdr[p][t];
         room_data = tl_rx_released_data[p][t] - tl_rx_taken_data[p][t];
-        u_tl.release_credits(p, t, 127 - int'(room_hdr), 2047 - int'(room_data));
+        u_tl.release_credits(p, t, fill_hdr - int'(room_hdr), fill_data - int'(room_data));
       end
+    for (int p = 0; p < port_count; p++)
+      cfg_replay_timeout[p] = 200;
     start_traffic(1, 3);
     wait_cycles(300);
 
+    late_cuts = 0;
     for (int port = 0; port < port_count; port++) begin
+      for (int p = 0; p < port_count; p++)
+        if (p != port)
+          cfg_partner_profile[p] = 0;
       cfg_expect_retrain[port] = 1;
-      cfg_rx_stall = port % 2 == 0;
-      wait_cycles(port);
-      started   = cycle;
-      delivered = tl_rx_delivered[port];
-      u_ahb.write(REG_LINK_ENABLE, ((32'd1 << port_count) - 1) & ~(32'd1 << port));
+      cfg_fc_check[port]       = 1;
+      wait_cycles(100);
+      cfg_rx_withhold[port]    = 1;
+      wait_cycles(50);
+      started = cycle;
+      fork
+        u_ahb.write(REG_LINK_ENABLE, ((32'd1 << port_count) - 1) & ~(32'd1 << port));
+        begin
+          wait_cycles(6 + 2 * port);
+          cfg_rx_pause = 20;
+        end
+      join
       partner_cut[port]++;
+      delivered = tl_rx_delivered[port];
       wait_cycles(40);
-      $display("port %0d disabled by a write from cycle %0d to %0d, %0d of its TLPs taken from the write's start to cycle %0d",
-               port, started, cycle - 40, tl_rx_delivered[port] - delivered, cycle);
+      late = tl_rx_delivered[port] - delivered;
+      if (late > 0)
+        late_cuts++;
+      $display("port %0d disabled by a write from cycle %0d to %0d, %0d of its TLPs taken after the write",
+               port, started, cycle - 40, late);
+      cfg_rx_withhold[port] = 0;
+      start_traffic(1, 3);
       wait_cycles(40);
-      cfg_rx_stall = 0;
       u_ahb.write(REG_LINK_ENABLE, (32'd1 << port_count) - 1);
       waited = 0;
       while (!partner_dl_active[port] && waited < 4000) begin
@@ -1550,8 +1581,10 @@ module murmanite_dll_tb;
       if (!partner_dl_active[port])
         fail($sformatf("port %0d not back %0d cycles after its cut", port, waited));
       cfg_expect_retrain[port] = 0;
+      cfg_fc_check[port]       = 0;
       wait_cycles(100);
     end
+    $display("%0d of %0d cuts with TLPs taken after the write", late_cuts, port_count);
   endtask
 
   // ==========================================================================

@@ -484,7 +484,10 @@ module tb_transaction_layer (
 
     // stalls common to every port, at most 32 cycles
     ready = 1;
-    if (cfg_rx_stall) begin
+    if (cfg_rx_pause > 0) begin
+      cfg_rx_pause--;
+      ready = 0;
+    end else if (cfg_rx_stall) begin
       if (stall_left > 0) begin
         stall_left--;
         ready = 0;
