@@ -1421,7 +1421,15 @@ module murmanite_dll_tb;
   // which the port leaves DL_Active. Once every link is back, each InitFC
   // must advertise all credits released less all taken, for every port and
   // type.
+  //
+  // Every round restarts eight x1 streams, one after another, under its own
+  // SKP interval. At 20 blocks a SKP falls due within the first blocks of
+  // each stream, and at 40 and 29 blocks the next SKP is often less than 28
+  // blocks away when a stream could start. Every SKP in a stream must follow
+  // an EDS, no data may follow an EDS, and above 28 blocks the SKP spacing
+  // must be exact.
   localparam int RELEASE_CYCLES = 60;
+  localparam int ROUND_SKP_INTERVAL [3] = '{20, 40, 29};
 
   task automatic check_credits_across_retrain();
     int waited;
@@ -1431,6 +1439,8 @@ module murmanite_dll_tb;
       cfg_fc_check[p]       = 1;
     end
     for (int t = 0; t < 3; t++) begin
+      u_ahb.write(REG_SKP_INTERVAL, 32'(ROUND_SKP_INTERVAL[t]));
+      cfg_skp_spacing = ROUND_SKP_INTERVAL[t];
       for (int p = 0; p < 8; p++) begin
         for (int k = 0; k < RELEASE_CYCLES; k++)
           u_tl.release_credits(p, t, 1, 1);
@@ -1444,7 +1454,10 @@ module murmanite_dll_tb;
         wait_cycles(10);
       end
 
-      u_ahb.write(REG_LINK_ENABLE, 32'hFF);
+      // one port more with each write, so the streams start about seven
+      // blocks apart
+      for (int p = 0; p < 8; p++)
+        u_ahb.write(REG_LINK_ENABLE, (32'd2 << p) - 1);
       waited = 0;
       do begin
         wait_cycles(50);
@@ -1461,6 +1474,9 @@ module murmanite_dll_tb;
       cfg_expect_retrain[p] = 0;
       cfg_fc_check[p]       = 0;
     end
+    wait_cycles(300);
+    cfg_skp_spacing = 0;
+    u_ahb.write(REG_SKP_INTERVAL, 32'd370);
   endtask
 
   // Eight x1 ports receive back-to-back writes of 256 bytes for 6,000 cycles

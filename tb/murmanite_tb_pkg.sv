@@ -96,6 +96,7 @@ package murmanite_tb_pkg;
   int          rx_slip_base;
   int          skp_length_mode;
   int          partner_skp_interval;
+  int          cfg_skp_spacing;
   bit          verbose;
   bit          trace_on;
 
@@ -236,6 +237,7 @@ package murmanite_tb_pkg;
     rx_slip_on           = 0;
     rx_slip_base         = 0;
     partner_skp_interval = 370;
+    cfg_skp_spacing      = 0;
     verbose              = 0;
     trace_on             = 0;
     error_count          = 0;

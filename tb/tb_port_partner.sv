@@ -41,6 +41,8 @@ module tb_port_partner #(
   bit          leave_request;
   int          skp_rotation;
   bit          first_link;
+  int          rx_skp_gap;
+  int          skp_spacing_seen;
 
   // transmit framing
   logic [31:0] cur_dws[$];
@@ -110,10 +112,12 @@ module tb_port_partner #(
   int          dropped_ack_seq;
 
   initial begin
-    restart_seen = 0;
-    cut_seen     = 0;
-    tx_state     = T_OFF;
-    next_id      = 1;
+    restart_seen     = 0;
+    cut_seen         = 0;
+    rx_skp_gap       = -3;
+    skp_spacing_seen = 0;
+    tx_state         = T_OFF;
+    next_id          = 1;
   end
 
   // ==========================================================================
@@ -216,6 +220,7 @@ module tb_port_partner #(
 
   function automatic void full_restart();
     restart_seen = partner_restart[PORT];
+    rx_skp_gap   = -3;
     cut_seen     = partner_cut[PORT];
     for (int l = 0; l < lane_width; l++) begin
       lane_tx_q[physical_lane(PORT, l)]       = {};
@@ -278,7 +283,8 @@ module tb_port_partner #(
   // the middle of a block. The receivers then drop what they hold and wait
   // for an EIEOS, and the partner trains again.
   function automatic void link_cut();
-    cut_seen = partner_cut[PORT];
+    cut_seen   = partner_cut[PORT];
+    rx_skp_gap = -3;
     for (int l = 0; l < lane_width; l++) begin
       lane_rx_q[physical_lane(PORT, l)] = {};
       lane_rx_generation[physical_lane(PORT, l)]++;
@@ -1286,6 +1292,21 @@ module tb_port_partner #(
         blocks[l] = lane_rx_q[physical_lane(PORT, l)].pop_front();
         if (blocks[l].ordered != blocks[0].ordered)
           mixed = 1;
+      end
+      // SKP spacing, from the fourth SKP after a change of interval, because
+      // SKPs scheduled under the old interval are still on their way. A SKP
+      // that falls due at an x1 stream start may wait for its EDS, which is
+      // allowed only at an interval of 28 blocks or less.
+      if (skp_spacing_seen != cfg_skp_spacing) begin
+        skp_spacing_seen = cfg_skp_spacing;
+        rx_skp_gap       = -3;
+      end
+      if (!mixed && blocks[0].ordered && os_type_of(blocks[0]) == OS_SKP) begin
+        if (cfg_skp_spacing > 28 && rx_skp_gap >= 0 && rx_skp_gap != cfg_skp_spacing - 1)
+          fail($sformatf("%s SKP after %0d blocks, SKP_INTERVAL is %0d", tag(), rx_skp_gap + 1, cfg_skp_spacing));
+        rx_skp_gap = rx_skp_gap < -1 ? rx_skp_gap + 1 : 0;
+      end else if (rx_skp_gap >= 0) begin
+        rx_skp_gap++;
       end
       if (trace_on && blocks[0].ordered)
         $display("cycle %0d: %s received ordered set %h", now_cycle, tag(), blocks[0].data[127:0]);
