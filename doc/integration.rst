@@ -944,15 +944,15 @@ hand-off views are listed below.
        discards TLPs under legal traffic and the partner replays them
        (review cases R2-2 and PF-1 to PF-4).
      - R19
-   * - Credits after a link cut
-     - A port disabled in mid-traffic and enabled again advertises one
-       header credit more than its transaction layer has room for (128
-       against 127 completion header credits in its first InitFC1). A TLP
-       handed to the transaction layer after the port has left DL_Active
-       counts toward the next link's used credits, and its later release
-       adds to the allocation as well. The bench run ``fc_limits`` fails on
-       it. The AHB and core resets alone in mid-traffic pass.
-     - bench run ``fc_limits``
+   * - Credits after a link cut, routed top
+     - The routed top carries the RTL from before the credit cut outside
+       DL_Active and the SDS rule of the design specification (section 11).
+       In that RTL a port disabled in mid-traffic and enabled again
+       advertises 128 completion header credits in its first InitFC1 where
+       its transaction layer has room for 127, and a SKP decided within two
+       blocks of an x1 stream start leaves without EDS. The RTL of commit
+       ``e8c2455`` passes the bench run ``fc_limits`` at seeds 1 to 40.
+     - R33, bench run ``fc_limits``
    * - Receive stall bound, eight x1 ports
      - Eight x1 ports receiving back-to-back 256-byte writes with
        ``tl_rx_ready`` stalls within the 32-cycle bound lose 68 TLPs to a

@@ -29,9 +29,10 @@ SS and FF, core_clk insertion and skew, every lane's receive window, rxclk
 insertion from the die port, capture spread and transmit skew
 (`runs/lane_table.csv`), utilization, SLVT share, the scan shift
 simulation through all 29 chains and the four-state simulation of the
-routed netlists. This is not release 1.0: the receive path and the credits
-after a link cut (section 3) are open, and the databases were not made by
-one `make signoff` from a clean checkout.
+routed netlists. This is not release 1.0: the receive path (section 3) is
+open, the routed top carries the RTL from before the credit and SKP fixes
+of commit `401798f`, and the databases were not made by one `make signoff`
+from a clean checkout.
 
 R33 is the top of R31 (rebuilt from synthesis with the lane-port strip,
 named registers, per-bank retry registers, the new clock tree and the
@@ -132,27 +133,20 @@ Open, each also in `signoff/pending`:
   workload figure does not show. The rewrite described in section 1 does
   not fit the die outline as it stands, and the top must be rebuilt with
   whatever replaces it.
-- Flow-control credits after a link cut (bench run `fc_limits`, which
-  fails): a port disabled in mid-traffic and enabled again advertises 128
+- The routed top of R33 carries the RTL from before commit `401798f`. In
+  that RTL a port disabled in mid-traffic and enabled again advertised 128
   completion header credits in its first InitFC1 where its transaction
-  layer has room for 127. A TLP handed over after the port has left
-  DL_Active counts toward the next link's used credits in `dllp_tx`, and
-  its release adds to the allocation too. A fix that cuts the allocation in
-  every cycle of DL_Inactive passed `fc_limits` (seed 1) and the twelve
-  runs that sign-off makes, apart from this line, and was not kept when
-  the machine was replaced; it is being made again, with design runs that
-  reach it, and the top has to be rebuilt with it. Those
-  twelve runs now check every grant against 127 header and 2,047 data
-  credits and pass. With seed 2, `fc_limits` also fails on a SKP ordered
-  set sent without EDS after port 3's cut: the block scheduler can decide
-  a SKP within two blocks of an x1 stream start, before the written
-  stream, so its EDS is never placed. A registered hold of that SKP made
-  seed 2 pass, with SKP intervals of up to 379 blocks after a stream
-  start, and waits for the same rebuild. With seed 5 it failed also on a
-  replay that the bench's partner caused by sending an Ack after a newer
-  one in the same beat, which a link partner never does; the partner now
-  sends its Acks and Naks in sequence order and checks that it does, and
-  seed 5 fails only on the credits.
+  layer had room for 127, and the block scheduler could decide a SKP within
+  two blocks of an x1 stream start, so the SKP left without EDS. The RTL of
+  this line cuts the receive credit allocation to the free space in every
+  cycle outside DL_Active and decides an SDS only while the next SKP is at
+  least 28 blocks away (design specification, section 11). On commit
+  `e8c2455` the bench run `fc_limits` passes at seeds 1 to 40, and the
+  twelve runs that sign-off makes pass, with `resets` cutting every x1
+  port in mid-traffic and checking each InitFC and UpdateFC against the
+  room, and `fc_init2` starting x1 streams under SKP intervals of 20, 40
+  and 29 blocks. The top is being rebuilt from synthesis with this RTL
+  (R37).
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
   x8 only. With eight x1 ports receiving back-to-back 256-byte writes under
   random stalls within the bound, the hold buffer of this line discards
@@ -184,8 +178,10 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Two bench runs fail on this line and so stand outside the twelve that
-sign-off makes: `fc_limits` and `x1_stall` (section 3). They run on the
+Two bench runs stand outside the twelve that sign-off makes: `fc_limits`,
+which passes at seeds 1 to 40 on commit `e8c2455` and repeats the cut
+phase of `resets` with the AHB and core resets in traffic, and `x1_stall`,
+which fails (section 3). They run on the
 bench that sign-off builds, from the repository's root, for example
 `signoff run signoff/murmanite_dll.toml --only design,bench --out
 build/bench`, then `build/bench/bench/obj/bench +test=fc_limits
