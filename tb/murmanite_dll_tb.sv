@@ -1413,6 +1413,7 @@ module murmanite_dll_tb;
         fail($sformatf("port %0d NEXT_RCV_SEQ %0d, %0d TLPs received", p, status[31:20], partner_tlps_sent[p]));
     end
     check_credits_across_retrain();
+    check_pad_ts_before_eieos();
   endtask
 
   // Each round disables the links one port at a time, with the transaction
@@ -1477,6 +1478,72 @@ module murmanite_dll_tb;
     wait_cycles(300);
     cfg_skp_spacing = 0;
     u_ahb.write(REG_SKP_INTERVAL, 32'd370);
+  endtask
+
+  // Every partner leaves its data stream and holds in TS1, with PAD link and
+  // lane numbers in every eighth TS, so the TS just before each EIEOS is a
+  // PAD one. No port ever receives eight consecutive TS1 with its numbers,
+  // and every port must stay in TS1. Symbols 1 and 2 of an EIEOS are 00h,
+  // which port 0 would take for its own link and lane numbers if it counted
+  // the EIEOS as a TS1.
+  task automatic check_pad_ts_before_eieos();
+    logic [31:0] status;
+    int          retrains_before [8];
+    int          waited;
+    bit          done;
+    bit          left_ts1 [8];
+    for (int p = 0; p < 8; p++) begin
+      retrains_before[p]    = partner_retrains[p];
+      left_ts1[p]           = 0;
+      cfg_expect_retrain[p] = 1;
+      cfg_train_hold[p]     = 1;
+      cfg_pad_ts_every[p]   = 8;
+    end
+
+    // every port back in training
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (partner_retrains[p] == retrains_before[p])
+          done = 0;
+    end while (!done && waited < 1000);
+    if (!done)
+      fail($sformatf("a port kept its data stream %0d cycles after its partner sent TS1", waited));
+
+    // four reads of every port, 200 cycles apart
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(200);
+      for (int p = 0; p < 8; p++) begin
+        u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+        if (status[2:0] != 3'd1 && !left_ts1[p]) begin
+          left_ts1[p] = 1;
+          fail($sformatf("port %0d left TS1 (PORT_STATUS %h) with every eighth TS1 carrying PAD numbers",
+                         p, status));
+        end
+      end
+    end
+
+    // normal training again
+    for (int p = 0; p < 8; p++) begin
+      cfg_pad_ts_every[p] = 0;
+      cfg_train_hold[p]   = 0;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(50);
+      waited += 50;
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (!partner_dl_active[p])
+          done = 0;
+    end while (!done && waited < 4000);
+    if (!done)
+      fail($sformatf("links not back %0d cycles after the PAD TS sets ended", waited));
+    for (int p = 0; p < 8; p++)
+      cfg_expect_retrain[p] = 0;
   endtask
 
   // Eight x1 ports receive back-to-back writes of 256 bytes for 6,000 cycles

@@ -136,6 +136,7 @@ package murmanite_tb_pkg;
   int          cfg_train_hold [8];
   int          cfg_ts_lanes [8];
   bit          cfg_eieos_off [8];
+  int          cfg_pad_ts_every [8];
   bit          cfg_fc_check [8];
 
   // partner status, per port
@@ -286,6 +287,7 @@ package murmanite_tb_pkg;
       cfg_train_hold[i]              = 0;
       cfg_ts_lanes[i]                = 8'hFF;
       cfg_eieos_off[i]               = 0;
+      cfg_pad_ts_every[i]            = 0;
       cfg_fc_check[i]                = 0;
       partner_link_up[i]             = 0;
       port_in_stream[i]              = 0;

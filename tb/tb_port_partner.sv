@@ -359,19 +359,28 @@ module tb_port_partner #(
     return block;
   endfunction
 
-  // Lanes left out of cfg_ts_lanes carry EIEOS in place of each TS
+  // Lanes left out of cfg_ts_lanes carry EIEOS in place of each TS. With
+  // cfg_pad_ts_every at N, the Nth TS after each EIEOS and every Nth one
+  // after it carry PAD (F7h) link and lane numbers.
   function automatic void send_os(int os_type);
-    bit ts;
+    bit     ts;
+    bit     pad;
+    block_t block;
     if (os_type == OS_SKP) begin
       push_all(skp_block());
       return;
     end
-    ts = (os_type == OS_TS1) || (os_type == OS_TS2);
+    ts  = (os_type == OS_TS1) || (os_type == OS_TS2);
+    pad = ts && cfg_pad_ts_every[PORT] > 0 && (ts_since_eieos + 1) % cfg_pad_ts_every[PORT] == 0;
     for (int l = 0; l < lane_width; l++) begin
-      if (ts && !cfg_ts_lanes[PORT][l])
-        lane_tx_q[physical_lane(PORT, l)].push_back(os_block(OS_EIEOS, l));
-      else
-        lane_tx_q[physical_lane(PORT, l)].push_back(os_block(os_type, l));
+      if (ts && !cfg_ts_lanes[PORT][l]) begin
+        block = os_block(OS_EIEOS, l);
+      end else begin
+        block = os_block(os_type, l);
+        if (pad)
+          block.data[23:8] = 16'hF7F7;
+      end
+      lane_tx_q[physical_lane(PORT, l)].push_back(block);
       lane_tx_started[physical_lane(PORT, l)] = 1;
     end
   endfunction
