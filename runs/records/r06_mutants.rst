@@ -46,3 +46,40 @@ stage of the lane-enable synchronizer.
 
 No design or RTL was changed to remove a mutant. The open items stand in
 ``signoff/pending`` under ``mutants:all`` for each level.
+
+Survivors on commit ``1be8827``
+===============================
+
+The mutant check was run again on commit ``8fe97c2`` and on the bench of
+commit ``cb48f76`` (``signoff run --only design,bench,mutants -j 4``). Both
+pass their bars (2 of 2 items) with the same six survivors, listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Class
+   * - 8, ``lane_bus`` receive valid, reset held off
+     - reset value that no port can show
+   * - 17, ``tx_lcrc`` end flag, ``q_eop`` stuck at 1
+     - end flag of a non-end chunk, which no input reaches
+   * - 20, descrambler relock marker, reset held on
+     - reset value that no port can show
+   * - 28, ``rx_deskew`` level, reset held off
+     - reset value that no port can show
+   * - 93, block aligner search progress, reset held off
+     - reset value that no port can show
+   * - 103, ``link_control`` TS1 compare stuck at 1
+     - lane 7's copy, which no lane input reaches
+
+Survivor 103 differs from the design only when an ordered set other than
+TS1 carries the lane's expected link and lane numbers while the port is in
+TS1. Only EIEOS can, with its 00h symbols, and only for lane 0 of port 0
+in x1. The mutant that the command draws sits in lane 7's copy, whose
+expected numbers no EIEOS, SDS or EIOS carries, so no input reaches it. The
+run ``fc_init2`` now holds every x1 partner in TS1 with PAD numbers in each
+eighth TS, so that a PAD TS comes before every EIEOS, and fails when a
+port leaves TS1. A copy of the RTL with the compare stuck at 1 on every
+lane fails that check at cycle 11067 (port 0 left TS1), and a copy with
+only lane 7's compare stuck at 1 passes all twelve runs. Neither copy was
+committed.
