@@ -59,6 +59,24 @@ dropped its prefetch hints failed the x8 run with Naks. It meets +100 ps
 of module slack at SS only when synthesized for 700 ps, and left 6 of 30
 mutants alive (26 must be caught).
 
+A second, leaner rewrite of the two units was made apart from this line
+and is not in its RTL. It takes a row from a free list for each port's
+beat, links the rows of a TLP, returns them in any order, shares the
+descriptor queues out by mode and lets egress take two TLP starts a cycle.
+With a testbench whose transaction layer takes the packed stream by its
+start, end and start-port fields, it passed the twelve runs that sign-off
+makes (transmit 970 and receive 982 beats per kcycle) and `make xsim-rtl`,
+and sent back-to-back TLPs of 3 to 20 and 68 DW at x8, under one 32-cycle
+stall in every 700 cycles, with no hold-buffer discard at seeds 1 to 6.
+It still discarded 25 to 35 TLPs with eight x1 ports in step and 13 to 26
+in the `x1_stall` traffic at those seeds, because with 256-byte writes
+egress read 7.6 useful DWs a cycle where 8 are needed. Its two units took
+55,427 cells (25,401 more than the frozen ones), and its worst flop path,
+from the descriptor queue fronts through both picks into the pops, missed
+1.0 GHz by 485 ps at SS in a synthesis of the two units alone. A third
+design, with each macro reading ahead into a small reorder buffer and one
+saved DW per port, has not been made.
+
 The figures below come from the runs that each row names (records in
 `runs/`). R33 is R31's database (flow and RTL of commit `846a16e`) after
 the ECO stage of commit `3983bf1` and the ECO route and final stage of
@@ -107,6 +125,7 @@ The targets and what was measured are listed below.
 | SLVT share | <= 32% | 5.7% partition, 4.1% top | R33 (own script) |
 | Bench runs | all pass | 24 of 24 bench items in the top's whole run (R33), 17 of 17 in the partition's release run | R33 |
 | Coverage, lines and branches | 90% | partition 100% and 99.0%, top 99.0% and 97.3% | R10, R19 |
+| Mutants, top | the command's bars (2 items) | 2 of 2 items pass; six survivors, five reset values or cases that no input reaches and lane 7's copy of the TS1 compare, which no lane input reaches (`runs/records/r06_mutants.rst`) | commits `8fe97c2` and `cb48f76` |
 | Scan chains | 6 per partition, 5 at the top, 29 at the ports | shift simulation passes 6 of 6 on the partition's routed netlist and 29 of 29 on the top's routed netlist | R16, R33 |
 | Four-state reset simulation | no unknown control output | 18 of 18 groups known and released on the RTL and the synthesized netlists (R18) and on the routed netlists of R33 | R18, R33 (own script) |
 | `make model` | no error | both models: no error found | Murphi, about 60 s |
