@@ -1,0 +1,110 @@
+==================================================================
+R37 both levels: rebuild with the credit and SKP fixes
+==================================================================
+
+A clean clone of commit ``e8c2455`` (the partition's flow and RTL as in
+R30, the top's RTL with the credit cut outside DL_Active and the SDS rule
+of the design specification, section 11) was built with an empty build
+folder. The partition went first, alone:
+
+.. code-block:: text
+
+   make lane_pair-routed-views
+
+The top's synthesis ran beside it, and the whole run followed on the same
+folder, fast-forwarded to commit ``8fe97c2``, which changed documents
+only:
+
+.. code-block:: text
+
+   make -j2 signoff
+
+1 Partition
+===========
+
+The partition reached its routed views at each corner in 48 minutes at its
+8 threads, and its whole sign-off run on that folder
+(``signoff run signoff/lane_pair.toml -D build=build -j 4``) ended in
+SIGNOFF PASS after 30 minutes, with the figures of R30 and R36.
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... synth_cells=31995 die_area_um2=7600.3 ... power_mw=15.557 period_ns=1
+            setup_slack_ns=0.007423 hold_slack_ns=0.005759 ...
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+2 Top
+=====
+
+The stages of the top are listed below beside R31, the last rebuild
+that reached detailed routing. Slack is at SS in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R31
+     - R37
+   * - Synthesis, standard cells
+     - 161,944
+     - 161,015
+   * - Placement, setup WNS (ps)
+     - -80.3
+     - -80.3 (``u_rx_lcrc`` sequence register)
+   * - Placement, utilization by the plan's definition
+     - 55.3%
+     - 55.2%
+   * - Clock tree and repair, setup WNS (ps)
+     - -15.7
+     - -0.2
+   * - Hold buffers at the tree, then for shift mode
+     - 1,814, then 1,116
+     - 1,960, then 1,042
+   * - Global route
+     - 614 s, no overflow
+     - 317 s, no congested edge
+   * - Global route before repair, setup WNS (ps)
+     - -226.8
+     - -264.7 (TNS -141.5 ns); hold -229.2 at FF
+   * - Global-route repair, in the resizer's running estimate (ps)
+     - -8.8 setup, 101 minutes
+     - +5.8 setup, 55 minutes (3,290 buffers in 2,383 nets, 237 cells resized for slew and wire length, 70 hold buffers)
+   * - Fresh global route of the repaired netlist, setup at SS (ps)
+     - -77.2
+     - -44.6 (TNS -5.10 ns); hold +2.0 at FF
+   * - Repair on the fresh global route (ps)
+     - +1.5 setup, +5.0 hold at FF, 24 minutes
+     - +10.0 setup, +5.0 hold at FF and +20.2 at SS, 8 minutes (4 hold buffers)
+
+The tree's estimated arrivals with placement parasitics are listed below
+in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers (min, mean, max)
+     - Partition registers (estimated)
+     - Partition pins
+     - SRAM clock pins
+   * - SS
+     - 465.8, 486.1, 515.0
+     - 470.0, 480.5, 490.8
+     - 294.7 to 295.2
+     - 429.3 to 466.7
+   * - FF
+     - 256.5, 269.3, 291.3
+     - 258.2, 265.0, 271.8
+     - 162.5 to 162.9
+     - 236.7 to 258.3
+
+The resizer's repair on global-route parasitics went from -264.7 ps to
++5.8 ps in 55 minutes, where R31 needed 101 minutes and ended at -8.8 ps,
+and the fresh global route of the repaired netlist read 50 ps below the
+running estimate, against 68 ps in R31. Before that repair, the worst
+``core_clk`` endpoint of the global-route report was
+``u_link_control/ts_count[7]`` at -236.0 ps, from a ``lane_port``
+register of link control through a placement buffer with a fan-out of 11.
+The worst endpoints of the two repairs were not compared with R31's
+one by one.
