@@ -335,3 +335,13 @@ repository when the run was made.
      - partition: 0 router violations, 0 antenna faults
      - partition 32,371 cells
      - ``records/r36_clean_rebuild.rst``
+   * - R37
+     - both
+     - clean clone of ``e8c2455`` (credit and SKP fixes): partition to its routed views and whole run; top from synthesis through detailed route and the ECO stage
+     - partition +7.4 (whole run, SIGNOFF PASS); top -52.9 extracted before the ECO, +10.0 in the ECO stage's estimate
+     - partition 0; top -9.71 extracted before the ECO, 0 after
+     - partition +5.8 (whole run); top +5.1 (FF, ECO estimate)
+     - 0 (top global route)
+     - top: 0 router violations, 0 antenna faults after detailed route
+     - top 166,970 cells after the tree
+     - ``records/r37_top_rebuild.rst``

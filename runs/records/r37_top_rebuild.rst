@@ -108,3 +108,42 @@ running estimate, against 68 ps in R31. Before that repair, the worst
 register of link control through a placement buffer with a fan-out of 11.
 The worst endpoints of the two repairs were not compared with R31's
 one by one.
+
+3 Detailed route and ECO stage
+==============================
+
+Detailed routing took 41 minutes and ended clean.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed route 2458 s, 0 DRC violations
+   [INFO ANT-0002] Found 0 net violations.
+
+On the extracted parasitics of the routed database the block missed setup
+by 52.9 ps at SS (TNS -9.71 ns), against -11.5 ps in R31's sign-off run.
+The worst path runs from ``u_tx_lcrc/c_port[0]`` through the transmit
+framer's port decode to ``u_tx_framer/carry_store[1286]``. Its largest
+stage is 192.6 ps into an ``OA211x2`` at the end of a net that a
+``BUFx16f`` drives to 66 loads, so most of the miss is the wire of that
+broadcast.
+
+.. code-block:: text
+
+   eco_extracted: setup WNS -52.9 ps, TNS -9710.3 ps
+   ss       hold         12.0          0.0
+   ff       hold         -0.5         -0.5
+
+The ECO stage, on the routed database with its wires kept, swapped 965
+cells to SLVT in two rounds (966 SLVT cells in all, an SL share of 4.4%
+in the stage's report), set the 256 ``tx_data`` lane buffers to the SLVT
+``BUFx4`` and added 15 hold buffers. Its own estimate afterwards,
+before the ECO route:
+
+.. code-block:: text
+
+   eco round 0: 400 endpoints under the margin, 826 cells swapped, SS setup -2.0 ps
+   eco round 1: 50 endpoints under the margin, 139 cells swapped, SS setup 10.0 ps
+   eco: 15 hold buffers, 17 routed nets split
+   ss       setup        10.0          0.0
+   ff       hold          5.1          0.0
