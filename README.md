@@ -118,7 +118,7 @@ The targets and what was measured are listed below.
 | Capture spread per lane | 20 ps | 3.9 ps at SS, 4.0 ps at FF | R33 (own script) |
 | Workload power, top with partitions | | 201.33 mW (the macros estimated) | R33 |
 | Workload power, partition | | 15.56 mW | R30 |
-| Transmit throughput, eight x1 ports | >= 970 beats/kcycle | 971 | bench `workload` |
+| Transmit throughput, eight x1 ports | >= 970 beats/kcycle | 971 at seed 1, which sign-off runs; 966 to 971 over seeds 1 to 10 (six below 970) | bench `workload`, commit `8fe97c2` |
 | Receive throughput, eight x1 ports | >= 970 beats/kcycle, no discard | 978 on the frozen RTL, with hold-buffer discards that the partner replays | bench `workload` |
 | Partition utilization | 58% | 59.4% of the outline, routed | R33 (own script) |
 | Top utilization (plan's definition) | 52% | 58.2%, routed | R33 (own script) |
@@ -166,6 +166,16 @@ Open, each also in `signoff/pending`:
   room, and `fc_init2` starting x1 streams under SKP intervals of 20, 40
   and 29 blocks. The top is being rebuilt from synthesis with this RTL
   (R37).
+- The transmit figure of `workload` is 971 at seed 1, which sign-off
+  runs, but 966 to 971 over seeds 1 to 10 of commit `8fe97c2`, six of them
+  below 970. Every lost 8-DW group lies at a SKP. Most are TLPs longer than
+  the room left before the EDS, which depends on the random lengths at
+  each SKP. The rest come from the transmit framer taking a ready DLLP
+  ahead of a TLP that fits only in that beat. A change of that priority is
+  not made.
+- Run `replay` at seed 2 fails: port 1 delivers nothing for 1,500 cycles
+  after a hold-buffer discard whose replay is refused again, until the
+  partner's replay timer expires. This is the receive path above.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
   x8 only. With eight x1 ports receiving back-to-back 256-byte writes under
   random stalls within the bound, the hold buffer of this line discards
