@@ -185,17 +185,18 @@ Open, each also in `signoff/pending`:
   `make signoff`) has not been made, because the items above are open.
 - `make signoff` from a clean checkout has not been run to its end. R31
   was built through routing and R32 and R33 from the ECO stage on, in build
-  folders of their own, which were lost when the machine was replaced. A
-  rebuild of the top from synthesis with the flow of commit `6c79ad1`
-  reached global route (setup -276.1 ps before repair, against R31's
-  -271.1 ps), and its repair was ended by the machine's memory limit. R36
-  is `make -j2 signoff` from a clean checkout of `9c40744`: the partition
-  repeated R30 (same cells, slack and power) and its whole run ended in
-  SIGNOFF PASS with 28 checks, and
-  the top repeated the earlier rebuild through global route (161,957
-  cells, -80.3 ps at placement, -276.1 ps at global route before repair)
-  and was in its repair at global route when this was written
-  (`runs/records/r36_clean_rebuild.rst`).
+  folders of their own, which were lost when the machine was replaced. R36
+  (`make -j2 signoff` from a clean checkout of `9c40744`) repeated R30 at
+  the partition and stopped in the top's repair at global route. R37 is the
+  same run from a clean checkout of `e8c2455`, with the credit and SKP
+  fixes: the partition again ended its whole run in SIGNOFF PASS with R30's
+  figures, and the top went from synthesis (161,015 cells) through a
+  clean detailed route (0 violations, 0 antenna faults) to its ECO stage.
+  Its extracted setup before the ECO was -52.9 ps at SS, on the transmit
+  framer's port-decode broadcast, and the ECO stage's own estimate
+  afterwards +10.0 ps of setup and +5.1 ps of hold at FF. The top's ECO
+  route, final stage and whole sign-off run were still to come when this
+  was written (`runs/records/r37_top_rebuild.rst`).
 
 ## 4 Building and testing
 
