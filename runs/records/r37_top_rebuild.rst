@@ -147,3 +147,30 @@ before the ECO route:
    eco: 15 hold buffers, 17 routed nets split
    ss       setup        10.0          0.0
    ff       hold          5.1          0.0
+
+4 ECO route and final stage
+===========================
+
+The ECO route ended clean after 25 minutes.
+
+.. code-block:: text
+
+   eco: detailed route 1523 s, 0 DRC violations
+   eco: antenna check 0 nets
+
+The final stage extracted the routed database and wrote its GDS. Its
+report with both corners loaded gives +11.9 ps of setup on ``core_clk`` at
+SS (``u_tx_lcrc/c_data[244]``). Its worst rows, -245.4 ps of setup at SS
+and -231.1 ps of hold at FF, are the ``tx_data`` outputs against their
+forwarded clocks, whose generated clocks mix the two corners' latencies in
+such a session, which is why those outputs are judged in one-corner
+sessions. The final stage's one-corner sessions, the partition's second
+whole run inside ``make signoff`` and the top's whole sign-off run were
+still running when this record was written, so no sign-off figure of the
+top exists for R37, and nothing of the top is claimed closed from it.
+The build folder is kept for the next run to resume by its stamps.
+
+.. code-block:: text
+
+   ss core_clk flat                      460.8    482.7    508.3     47.4
+   ff core_clk flat                      255.0    266.6    301.8     46.8

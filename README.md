@@ -194,8 +194,10 @@ Open, each also in `signoff/pending`:
   clean detailed route (0 violations, 0 antenna faults) to its ECO stage.
   Its extracted setup before the ECO was -52.9 ps at SS, on the transmit
   framer's port-decode broadcast, and the ECO stage's own estimate
-  afterwards +10.0 ps of setup and +5.1 ps of hold at FF. The top's ECO
-  route, final stage and whole sign-off run were still to come when this
+  afterwards +10.0 ps of setup and +5.1 ps of hold at FF. The ECO route
+  ended with 0 violations and 0 antenna faults, and the final stage's
+  two-corner report gives +11.9 ps of `core_clk` setup at SS. The top's
+  one-corner reports and whole sign-off run were still to come when this
   was written (`runs/records/r37_top_rebuild.rst`).
 
 ## 4 Building and testing
