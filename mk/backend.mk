@@ -95,9 +95,14 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/route.odb
 	$$($(1)_BACKEND_ENV) \
 	$(OPENROAD) $(FLOW_DIR)/$(1)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
-	$(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$$($(1)_BACKEND_ENV) SDC_SHIFT=$(call SDC_SHIFT,$(1)) \
-	$(OPENROAD) $(FLOW_DIR)/$(1)/eco_route.tcl > $(BUILD)/$(1)/eco_route.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/eco_route.log; exit 1; })
+	$(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),rm -f $(BUILD)/$(1)/eco_route_pins.txt; \
+	for attempt in 1 2 3 4; do \
+	  $$($(1)_BACKEND_ENV) SDC_SHIFT=$(call SDC_SHIFT,$(1)) \
+	  $(OPENROAD) $(FLOW_DIR)/$(1)/eco_route.tcl > $(BUILD)/$(1)/eco_route.log 2>&1 && break; \
+	  cp $(BUILD)/$(1)/eco_route.log $(BUILD)/$(1)/eco_route_$$$$attempt.log; \
+	  if [ $$$$attempt = 4 ] || ! grep -q 'written to .* for the next attempt' $(BUILD)/$(1)/eco_route.log; then \
+	    tail -20 $(BUILD)/$(1)/eco_route.log; exit 1; fi; \
+	done)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: \
     $(BUILD)/$(1)/final.stamp $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb

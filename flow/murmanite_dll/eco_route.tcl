@@ -78,38 +78,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco route: $unrouted nets without wires"
 
-global_route -congestion_iterations 50 -allow_congestion
-
-# The detailed router can stop with DRT-1231 on a pin of a net that the
-# ECO did not touch, once it rips that net up near a changed cell (R39: a
-# scan enable pin). The router names the pin only in its log, so the log
-# is read, the wires of every net on that cell are removed, and the route
-# is run again. Those nets are then routed from their guides.
-set route_log $build_dir/eco_route.log
+# Cells named by an earlier attempt's DRT-1231 lose the wires of their nets
+set pin_file $build_dir/eco_route_pins.txt
 set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {eco_route $report_dir eco} message]} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt == 4} {
-    error "eco route: attempt $attempt stopped: $message"
-  }
-  set channel [open $route_log r]
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} [read $channel]]]
-  close $channel
+if {[file exists $pin_file]} {
   set block [ord::get_db_block]
-  set found 0
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
+  set channel [open $pin_file r]
+  set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+  foreach pin $pins {
     set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      error "eco route: no cell $inst_name for the pin without access point"
+      error "eco route: no cell $inst_name for a pin without access point"
     }
-    incr found
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
@@ -119,10 +104,38 @@ for {set attempt 1} {1} {incr attempt} {
       lappend cleared [$net getName]
     }
   }
-  if {$found == 0} {
+  puts "eco route: wires removed from [llength [lsort -unique $cleared]] nets on [llength $pins] pins without access point"
+}
+
+global_route -congestion_iterations 50 -allow_congestion
+
+# The detailed router can stop with DRT-1231 on a pin of a net that the
+# ECO did not touch, once it rips that net up near a changed cell (R39: a
+# scan enable pin). A second route in the same session then stayed at 176
+# violations over all its passes, so the session ends instead. The pins,
+# which the router names only in its log, are kept for the next session,
+# which removes the wires of every net on those cells before it routes.
+set route_log $build_dir/eco_route.log
+if {[catch {eco_route $report_dir eco} message]} {
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set channel [open $route_log r]
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} [read $channel]]]
+  close $channel
+  if {[llength $pins] == 0} {
     error "eco route: DRT-1231 without a pin in $route_log"
   }
-  puts "eco route: attempt $attempt stopped on [llength $pins] pins without access point, wires removed from [llength [lsort -unique $cleared]] nets"
+  set channel [open $pin_file a]
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    puts $channel $pin
+  }
+  close $channel
+  error "eco route: [llength $pins] pins without access point, written to $pin_file for the next attempt"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "eco route: [drt::detailed_route_num_drvs] DRC violations left, stage not saved"
 }
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
