@@ -367,11 +367,11 @@ repository when the run was made.
      - ``records/top_array_names.rst``
    * - R39
      - murmanite_dll
-     - clean clone of ``b8d0b51`` (framer take rule, die of 362.016 x 271.512 um, RTL names at synthesis), tree stage again on ``d4f031a``; partition of R37
-     - -80.3 at placement, -0.2 after the tree, -284.4 at global route before repair, -14.4 in the repair's estimate
-     - -21.2 at placement, -200.1 at global route before repair
-     - not yet repaired at FF
+     - clean clone of ``b8d0b51`` (framer take rule, die of 362.016 x 271.512 um, RTL names at synthesis), tree stage again on ``d4f031a``; partition of R37; route and ECO on ``d4f031a``, ECO route again on ``0c6db3c``
+     - -80.3 at placement, -0.2 after the tree, +6.8 after repair at global route, -36.0 routed and extracted, +11.2 after the ECO's repair
+     - -21.2 at placement, 0 after repair at global route
+     - +5.1 at FF after repair at global route, -11.0 routed, +5.0 after the ECO's repair
      - 0 (global route)
-     - not routed yet
+     - 0 after detailed route; the ECO route stopped on DRT-1231 and its retry in one session left 176; no final database yet
      - 160,658 cells at synthesis
      - ``records/r39_top_rebuild.rst``

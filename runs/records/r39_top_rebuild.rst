@@ -141,7 +141,102 @@ row ``framer_carry``).
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [INFO RSZ-0046] Found 1509 endpoints with hold violations.
 
-R37's repair at the same point ended at +5.8 ps. The hold repair that
-follows, the fresh global route and its repair were running when this
-record was written, so R39 has no routed figure yet, and the build folder
-is kept for the next run to resume from its stamps.
+R37's repair at the same point ended at +5.8 ps. The stage was stopped
+during its hold repair and run again from the tree's database, with the
+same global route and the same repair figures. The hold repair added 309
+buffers (70 in R37), and the repair on global route took 5,401 s (3,295 s
+in R37). The fresh global route then read -27.9 ps, and its repair ended
+at +6.8 ps in 2,629 s with 19 more hold buffers.
+
+4 Detailed route and ECO
+========================
+
+The slack at each step is given below in ps, by the stage reports of the
+flow (resizer estimates up to global route, the routed database's
+extraction from the ECO on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R37 setup SS
+     - R37 hold FF
+     - R39 setup SS
+     - R39 hold FF
+   * - fresh global route
+     - -44.6
+     - 2.0
+     - -27.9
+     - -3.4
+   * - its repair
+     - +10.0
+     - +5.0
+     - +6.8
+     - +5.1
+   * - routed, extracted, before the ECO
+     - -52.9
+     - -0.5
+     - -36.0
+     - -11.0
+   * - after the ECO's repair
+     - +10.0
+     - +5.1
+     - +11.2
+     - +5.0
+
+Detailed routing ended with no violation after 1,715 s. The ECO moved 596
+cells to SLVT, 7 back to RVT for hold, and added 33 hold buffers on 37
+split nets (R37: 966, 1 and 15). Its detailed route stopped 4 minutes into
+the first optimization pass with DRT-1231 on a net that the ECO had not
+changed:
+
+.. code-block:: text
+
+   Completing 50% with 159 violations.
+   [ERROR DRT-1231] Pin u_link_control/lane_exit_os\[4\]$_SDFF_PN0_/SE does not have access point
+   Error: eco_route.tcl, 82 DRT-1231
+
+The ECO route script was first changed (commit ``1e52a19``) to read the
+pin from the router's log, remove the wires of every net on that cell and
+run the detailed route again in the same session. Run again from the
+ECO's repaired database, its second attempt removed the wires of 5 nets
+and went past the point where the first had stopped, but it stayed at 176
+violations from its second pass to its 64th, spread over the die (125
+shorts, 36 end-of-line keep-outs, 8 spacing, the rest cut rules). Many
+name the ECO's slew buffer nets (``slew_buffer_0_net``, ``rtl_tie_lo_0``)
+or top nets at the partitions' pins. R37's ECO route, with the same kinds
+of change, ended with none.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 520.
+   ...
+   [INFO DRT-0195] Start 64th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 176.
+   eco: detailed route 1732 s, 176 DRC violations
+
+Whether the in-session retry or the ECO's changes left those violations
+was not traced. Commit ``0c6db3c`` ends the session at DRT-1231 with the
+pins written to ``eco_route_pins.txt``, and ``make`` runs the stage again
+in a new session that removes the wires of those cells' nets before
+global route. A stage with violations left is no longer saved. That
+script was started from the ECO's repaired database with the one pin
+above already listed, which is what ``make``'s second attempt does.
+
+5 RTL comparison before the ECO
+===============================
+
+The comparison alone (``signoff run --only rtl``) was run on the
+detailed-routed database of R39 (``route.odb``, before the ECO), given as
+the final database of a scratch build folder. It took 350 s, against
+4,218 s in R37's whole run, and its one failing item is the pending row:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 350 s
+           fail pending/*: nothing fails under the pending row murmanite_dll:rtl: remove the row
+
+The ECO adds buffers and changes cell flavours and sizes but no register,
+so the final netlist is expected to compare the same way. That is not
+shown until the whole run on the final database.
+

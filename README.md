@@ -100,13 +100,21 @@ freeze and R37's floorplan started at 54.9% where the plan asks for 52%
 within 2 points. The rebuild of the top from synthesis with all three
 (R39) was started from a clean clone of commit `b8d0b51`, with the
 partition of R37. Its tree stage stopped on a name collision in the split
-of tree nets at the blocks, which commit `d4f031a` mends, and it had passed
-the tree (-0.2 ps of setup at SS after repair, with an estimated spread of
-74.8 ps over the top's registers at SS against 49.2 ps in R37, from eight
-early leaf nets) and global route (no congested edge, -284.4 ps before
-repair and -14.4 ps in the setup repair's estimate, where R37 reached
-+5.8 ps), but not reached its routed database when this was written
-(`runs/records/r39_top_rebuild.rst`).
+of tree nets at the blocks, which commit `d4f031a` mends. The tree's
+estimated spread over the top's registers at SS is 74.8 ps (49.2 ps in
+R37), from eight early leaf nets. After repair on a fresh global route
+the top read +6.8 ps of setup at SS and +5.1 ps of hold at FF, and
+detailed routing ended with no violation. On the routed database's
+extraction it read -36.0 ps and -11.0 ps, and the ECO's repair brought
+that to +11.2 ps and +5.0 ps. The ECO's detailed route then stopped on
+DRT-1231 (a scan enable pin without access point on a net that the ECO
+had not changed), and a second route in the same session stayed at 176
+violations. Commit `0c6db3c` ends the session instead and routes again in
+a new one with the wires of that cell's nets removed. R39 has no final
+database yet. The RTL comparison, run alone (`signoff run --only rtl`) on
+R39's detailed-routed netlist before the ECO, passed 6 of its 7 items;
+the seventh asks that the pending row for `rtl` be removed, since nothing
+fails under it (`runs/records/r39_top_rebuild.rst`).
 
 ## 3 Closed and open
 
@@ -151,13 +159,15 @@ Open, each also in `signoff/pending`:
   serve no function under any input, and the mutant that keeps the carry
   count through DL_Inactive cannot be caught. The logic is not removed.
 - The RTL comparison of R37's final netlist (section 2), fixed in the
-  top's synthesis and not yet judged on a routed top.
+  top's synthesis. On R39's routed netlist before the ECO, the comparison
+  alone finds nothing under its pending row. The final netlist is not yet
+  judged, so the row stays.
 - The top's start utilization, 54.9% on R37's die against 52% within 2
   points. The die of commit `dd26b2d` reads 53.7% on the same netlist
   (R38), and the rebuild R39 uses it.
-- The routed top of R37 predates the framer change and the new die, and
-  the rebuild R39 had not reached its routed database when this was
-  written.
+- The routed top of R37 predates the framer change and the new die. The
+  rebuild R39 was routed and repaired by the ECO, and its ECO route had
+  not ended clean when this was written.
 - `make signoff` from a clean checkout has not run to its end in one
   piece. R37's ran from a clean checkout of `8fe97c2` through the top's
   final stage. Its one-corner reports and the whole runs were then made
