@@ -372,6 +372,6 @@ repository when the run was made.
      - -21.2 at placement, 0 after repair at global route
      - +5.1 at FF after repair at global route, -11.0 routed, +5.0 after the ECO's repair
      - 0 (global route)
-     - 0 after detailed route; the ECO route stopped on DRT-1231 and its retry in one session left 176; no final database yet
+     - 0 after detailed route; the ECO route stopped on DRT-1231, its retry in one session left 176, and the route in a new session with 5 nets cleared left 0; no final database yet
      - 160,658 cells at synthesis
      - ``records/r39_top_rebuild.rst``

@@ -221,7 +221,20 @@ pins written to ``eco_route_pins.txt``, and ``make`` runs the stage again
 in a new session that removes the wires of those cells' nets before
 global route. A stage with violations left is no longer saved. That
 script was started from the ECO's repaired database with the one pin
-above already listed, which is what ``make``'s second attempt does.
+above already listed, which is what ``make``'s second attempt does. It
+removed the wires of 5 nets and ended clean in 1,471 s of detailed route:
+
+.. code-block:: text
+
+   eco route: wires removed from 5 nets on 1 pins without access point
+   [INFO DRT-0199]   Number of violations = 348.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed route 1471 s, 0 DRC violations
+
+The final stage, its one-corner reports and the whole runs had not been
+made on this database when this record was written.
 
 5 RTL comparison before the ECO
 ===============================

@@ -110,8 +110,9 @@ that to +11.2 ps and +5.0 ps. The ECO's detailed route then stopped on
 DRT-1231 (a scan enable pin without access point on a net that the ECO
 had not changed), and a second route in the same session stayed at 176
 violations. Commit `0c6db3c` ends the session instead and routes again in
-a new one with the wires of that cell's nets removed. R39 has no final
-database yet. The RTL comparison, run alone (`signoff run --only rtl`) on
+a new one with the wires of that cell's nets removed, and so the ECO
+route ended with no violation. R39's final stage and whole runs were not
+made yet. The RTL comparison, run alone (`signoff run --only rtl`) on
 R39's detailed-routed netlist before the ECO, passed 6 of its 7 items;
 the seventh asks that the pending row for `rtl` be removed, since nothing
 fails under it (`runs/records/r39_top_rebuild.rst`).
@@ -166,8 +167,8 @@ Open, each also in `signoff/pending`:
   points. The die of commit `dd26b2d` reads 53.7% on the same netlist
   (R38), and the rebuild R39 uses it.
 - The routed top of R37 predates the framer change and the new die. The
-  rebuild R39 was routed and repaired by the ECO, and its ECO route had
-  not ended clean when this was written.
+  rebuild R39 is routed through its ECO with no routing violation, but its
+  final stage and whole runs were not made when this was written.
 - `make signoff` from a clean checkout has not run to its end in one
   piece. R37's ran from a clean checkout of `8fe97c2` through the top's
   final stage. Its one-corner reports and the whole runs were then made
