@@ -153,12 +153,15 @@ Open, each also in `signoff/pending`:
   until the partner's replay timer expired. It passes at seeds 1 to 20 on
   `d336a4f` only because the transmit order moved the traffic, and the
   receive path above is unchanged.
-- The transmit framer's held count was zero at every one of the 10,078
-  packet boundaries of `workload` at seed 1, in a probe build kept outside
-  the repository, and a DLLP moves it only from 7. Its carry storage and
-  the new take rule's compare for a held count of 7 therefore appear to
-  serve no function under any input, and the mutant that keeps the carry
-  count through DL_Inactive cannot be caught. The logic is not removed.
+- The transmit framer's held count stays zero. A probe build outside the
+  repository saw it at zero at every one of the 10,078 packet boundaries
+  of `workload` at seed 1, and `make formal-framer-carry` proves by
+  induction in all four port modes that it never leaves zero, under five
+  assumptions read from the upstream RTL and not proved (record
+  `runs/records/framer_carry_proof.rst`). The carry storage and the take
+  rule's compare for a held count of 7 therefore serve no function, and
+  the mutant that keeps the carry count through DL_Inactive cannot be
+  caught. The logic is not removed, since that changes the frozen RTL.
 - The RTL comparison of R37's final netlist (section 2), fixed in the
   top's synthesis. On R39's routed netlist before the ECO, the comparison
   alone finds nothing under its pending row. The final netlist is not yet
