@@ -1,7 +1,7 @@
 name,figure,value
-lane_pair,bench_cycles,13155
-lane_pair,bench_rx_beats_per_kcycle,978
-lane_pair,bench_tx_beats_per_kcycle,971
+lane_pair,bench_cycles,20090
+lane_pair,bench_rx_beats_per_kcycle,980
+lane_pair,bench_tx_beats_per_kcycle,972
 lane_pair,cell_area_um2,4517.88
 lane_pair,core_area_um2,7226.08
 lane_pair,die_area_um2,7600.26
