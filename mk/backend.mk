@@ -20,9 +20,11 @@ FORWARDED_CLOCKS_lane_pair := txclk_0 tx_data_0* txclk_1 tx_data_1*
 # The stage that each level's final stage opens. The partition is repaired
 # once more from its extracted parasitics and routed again (eco). The top's
 # eco stage swaps threshold flavours, adds taps, load buffers, clock delays
-# and hold buffers, and routes only the nets that they split.
+# and hold buffers, and routes only the nets that they split; its eco_ports
+# stage then swaps the cells of input-port paths that miss against the flat
+# clock reference, with no wire changed.
 FINAL_FROM_lane_pair     := eco
-FINAL_FROM_murmanite_dll := eco
+FINAL_FROM_murmanite_dll := eco_ports
 
 # The top's stages from the clock tree on take the routed partition, and
 # its corner reports the partition's view of the same corner.
@@ -122,6 +124,20 @@ $(1)-gds:   $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The top's input-port paths are judged against the clock reference that
+# flat timing of the hierarchy uses, and their cells take SLVT twins where
+# they miss it (eco_ports.tcl), on the ECO's routed database.
+$(BUILD)/murmanite_dll/eco_ports.stamp: FORCE $(BUILD)/murmanite_dll/eco.stamp
+	$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/murmanite_dll/clock.tcl $(FLOW_DIR)/murmanite_dll/setup.tcl $(FLOW_DIR)/murmanite_dll/extract.tcl $(FLOW_DIR)/murmanite_dll/eco_ports.tcl $(call SDC_INPUTS,murmanite_dll) $(BUILD)/murmanite_dll/eco.stamp)
+
+$(BUILD)/murmanite_dll/eco_ports.odb: $(BUILD)/murmanite_dll/eco_ports.stamp $(BUILD)/murmanite_dll/eco.odb
+	$(murmanite_dll_BACKEND_ENV) \
+	$(OPENROAD) $(FLOW_DIR)/murmanite_dll/eco_ports.tcl > $(BUILD)/murmanite_dll/eco_ports.log 2>&1 \
+	  || { tail -20 $(BUILD)/murmanite_dll/eco_ports.log; exit 1; }
+
+murmanite_dll-eco_ports: $(BUILD)/murmanite_dll/eco_ports.odb
+.PHONY: murmanite_dll-eco_ports
 
 # ----------------------------------------------------------------------------
 # Whole flow
