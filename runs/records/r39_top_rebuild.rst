@@ -253,3 +253,15 @@ The ECO adds buffers and changes cell flavours and sizes but no register,
 so the final netlist is expected to compare the same way. That is not
 shown until the whole run on the final database.
 
+6 Final stage and whole run
+===========================
+
+The final stage of R39 ran on commit ``f9d8159`` and read setup +7.7 ps
+and hold +8.1 ps at SS, and setup +6.3 ps and hold +5.0 ps at FF, in its
+one-corner reports. The whole run on commit ``34e99a2`` passed 27 checks,
+``rtl`` among them (6 of 6 items in 1,470 s), and failed ``clocks`` on port
+skew (53.6 ps against 50 ps on 3 of 1,545 port registers) and ``levels``.
+The own scripts passed but for flat timing of ``func`` at SS (-0.5 ps).
+Both misses and their fix, the stage ``eco_ports`` of run R40, are in
+record ``r40_port_eco.rst``.
+
