@@ -219,6 +219,8 @@ The make targets are listed below.
 | `make fifo-test` | Crossing-FIFO unit bench at depths 8, 16 and 24 |
 | `make early-lane_pair`, `make early-murmanite_dll` | `signoff run --early` on each level |
 | `make murmanite_dll-eco` | The top's repair on its extracted parasitics (taps, threshold swaps, load buffers, clock delays, hold buffers), the strip feed where the grid lacks it, and the route of the nets that it split, into `eco.odb`, which the final stage takes, as the partition's does |
+| `make murmanite_dll-eco_ports` | The top's threshold swaps on the ECO database, with no wire moved: clock buffers above port registers that lie more than 45 ps from the mean register arrival, then cells on input-port paths that miss the clock reference of flat timing, into `eco_ports.odb`, which the top's final stage takes |
+| `make formal-framer-carry` | Induction proof in SymbiYosys that the transmit framer's held count stays zero in every port mode, with cover tasks and a negative task that must fail |
 | `make handoff` | Hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes) in `build/handoff`, each opened once, with a manifest; it stops on a level without a final database or without the run and commit of its final stage (`HANDOFF_RUN_lane_pair=R37 HANDOFF_COMMIT_lane_pair=8fe97c2`, and the same for `murmanite_dll`) |
 | `make bench-launch-selftest` | The testbench's launch-edge check, shown to fail on launch flops moved to the falling edge |
 
@@ -226,7 +228,8 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, OpenSTA (`sta`),
-Python 3 and, for `make model`, Debian's `rumur`.
+Python 3, for `make model` Debian's `rumur`, and for `make
+formal-framer-carry` SymbiYosys (`sby`) with Yices 2.
 
 ## 5 Layout of the repository
 
