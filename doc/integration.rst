@@ -14,27 +14,31 @@ The partition is hardened once and delivered with its own views, so that the
 top can be read either flat or with the partition as a block.
 
 This datasheet describes the block as it will be handed off, which is the
-routed hierarchy of run R37. Its partition was rebuilt from a clean
-checkout with the figures of R30, and its top was rebuilt from synthesis on
-the RTL of commit ``e8c2455`` through the ECO and final stages. That RTL
-carries the credit cut outside DL_Active and the SDS rule of the design
-specification (section 11), and it passes the bench run ``fc_limits`` at
-seeds 1 to 40. Every lane port reaches its partition pin through one buffer
-of the top, placed on a strip of rows below the partitions (design
-specification, section 7.6).
+routed hierarchy of run R40. Its partition is that of R37 (commit
+``8fe97c2``), rebuilt from a clean checkout with the figures of R30. Its
+top was rebuilt from synthesis as R39 on the RTL of this line, which
+carries the transmit framer's take rule of commit ``d336a4f``, with the
+register names of the synthesis of commit ``7a9e913`` and on the die of
+commit ``dd26b2d``. R40 takes R39's ECO database through the
+``eco_ports`` stage and the final stage again. The ``eco_ports`` stage
+swaps 15 clock buffers and 34 data-path cells to their SLVT twins of the
+same footprint and moves no wire. The RTL carries the credit cut outside
+DL_Active and the SDS rule of the design specification (section 11), and
+the RTL of commit ``e8c2455``, which has both, passes the bench run
+``fc_limits`` at seeds 1 to 40. Every lane port reaches its partition pin
+through one buffer of the top, placed on a strip of rows below the
+partitions (design specification, section 7.6).
 
-The partition passes the sign-off command on R37. The top passes every
-check but the RTL comparison of its final netlist, which could not pair
-3,360 registers by name (README, section 2). In the same run the
-equivalence check proves the final netlist equal to the synthesized one,
-and the RTL comparison of the synthesized netlist passes.
+The partition passes the sign-off command on R37. R39's whole run on the
+top, on the database that R40 takes before ``eco_ports``, passed 27 checks
+with the RTL comparison among them, and failed two (section 11).
 
 The receive stream is specified packed at DW boundaries with the outputs
 ``tl_rx_start``, ``tl_rx_end`` and ``tl_rx_start_port`` (interface
 specification, section 3.5), which the RTL of this line does not have yet.
 
-Every figure names the run that produced it. Runs R16 to R38 are those of
-the run records. Two further runs of ``make`` targets are named in this
+Every figure names the run that produced it. Runs R16 to R40 are those of
+the run records. Three further runs of ``make`` targets are named in this
 datasheet, and they are listed below.
 
 .. list-table::
@@ -68,20 +72,20 @@ datasheet, and they are listed below.
 2.1 Die and blocks
 ------------------
 
-The die is 359.424 x 269.568 um (4:3), with its origin at the south-west
-corner. This is the outline derived at RTL freeze, with its width rounded to
-the partition grid (design specification, sections 7.5 and 7.6), and it is
-the die of R37's database. Since commit ``dd26b2d`` the flow of this line
-builds the top on a die of 362.016 x 271.512 um instead, but this datasheet
-describes R37's database and gives every position on its die. The four
-partitions stand on a strip of 0.864 um along the south edge, two on each
-side of the PLL keep-out, and the SRAM macros sit below the north edge. The
-x origins of the partitions and macros lie on a 0.432 um grid, which holds
-the M3 and M5 tracks.
+The die is 362.016 x 271.512 um (4:3), with its origin at the south-west
+corner. The outline derived at RTL freeze is 359.424 x 269.568 um (design
+specification, sections 7.5 and 7.6). The die of R39 and R40 is 1.5%
+larger in area, inside the 2% goal, because the top's cells grew after the
+freeze and the floorplan of R37 on the derived outline started at 54.9%
+where the plan asks for 52% within 2 points. Its width is a whole number of
+steps of the partition grid. The four partitions stand on a strip of
+0.864 um along the south edge, two on each side of the PLL keep-out, and the
+SRAM macros sit below the north edge. The x origins of the partitions and
+macros lie on a 0.432 um grid, which holds the M3 and M5 tracks.
 
-The block positions below were read from R37's final DEF with the
+The block positions below were read from R40's final DEF with the
 floorplan report script of the hand-off target
-(``scripts/handoff/floorplan.py``), and the R37 hand-off read the same.
+(``scripts/handoff/floorplan.py``).
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +97,23 @@ floorplan report script of the hand-off target
      - Size (um), orientation
    * - ``u_pair0``
      - ``lane_pair``
-     - 2.160, 0.864
+     - 3.456, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair1``
      - ``lane_pair``
-     - 86.400, 0.864
+     - 87.696, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair2``
      - ``lane_pair``
-     - 194.832, 0.864
+     - 196.128, 0.864
      - 78.192 x 97.200, N
    * - ``u_pair3``
      - ``lane_pair``
-     - 279.072, 0.864
+     - 280.368, 0.864
      - 78.192 x 97.200, N
    * - ``u_retry_bank0`` to ``3``
      - ``fakeram7_256x256``
-     - x = 24.192, 71.280, 254.880 and 301.968, y = 177.120
+     - x = 24.192, 71.280, 257.472 and 304.560, y = 181.440
      - 33.250 x 84.000, FN, N, FN, N
    * - ``u_seq_table``
      - ``fakeram7_256x32``
@@ -117,15 +121,15 @@ floorplan report script of the hand-off target
      - 8.360 x 42.000, FN
    * - ``u_rx_hold0`` to ``3``
      - ``fakeregfile_128x64``
-     - x = 227.664 and 242.352, y = 190.080 and 228.960
+     - x = 230.256 and 244.944, y = 190.080 and 228.960
      - 8.360 x 33.600, N
 
 2.2 PLL keep-out
 ----------------
 
 The keep-out is 30.240 x 50.000 um and reaches the die's south edge,
-between ``u_pair1`` and ``u_pair2``. It spans x = 164.592 to 194.832 um and
-y = 0 to 50.000 um (R37).
+between ``u_pair1`` and ``u_pair2``. It spans x = 165.888 to 196.128 um and
+y = 0 to 50.000 um (R40), centred on the die.
 It carries a placement blockage and routing obstructions on M1 to M7, so it
 holds no cell and no wire of the block, and the rows of the lane port strip
 stop at it. The top's M7 straps above it stop at its north edge. The top's
@@ -145,7 +149,7 @@ from their pins differ by at most one site (0.054 um). The buffers are fixed
 at the floorplan and held ``dont_touch`` with their nets, so repair and the
 clock tree leave them as placed. These are the rules of the design
 specification, section 7.6. The ECO stage moves the 256 ``tx_data``
-buffers to the SLVT flavour in place (section 5.4). The strip of R37 is
+buffers to the SLVT flavour in place (section 5.4). The strip of R40 is
 listed below.
 
 .. list-table::
@@ -157,23 +161,25 @@ listed below.
      - Run
    * - ``BUFx4_ASAP7_75t_R`` (``rx_data``, ``rxclk``, ``txclk``)
      - 272, row 1, fixed
-     - R37
+     - R40
    * - ``BUFx4_ASAP7_75t_SL`` (``tx_data``)
      - 256, row 1, fixed
-     - R37
+     - R40
    * - Ports directly below their partition pins
      - 528 of 528
-     - R37
+     - R40
    * - Spread of a lane's buffer offsets from their pins
      - at most 0.048 um
-     - R37
+     - R40
    * - Receive distances, port to buffer and buffer to partition pin,
        pin centre to pin centre
      - 0.329 to 0.378 um and 0.692 to 0.740 um
-     - R37
+     - R40
 
-The counts were read from R37's final database, and the other figures come
-from the floorplan check of R37.
+The counts were read from R40's final DEF. The other figures come from the
+floorplan check of R40, which reads the scan-stage database that R40 shares
+with R39. The strip is fixed from the floorplan on. Every figure of the
+table equals R37's.
 
 3 Pins
 ======
@@ -183,7 +189,7 @@ from the floorplan check of R37.
 
 The top has two supply pins and its signal pins on the west, north and
 south edges. The pin map by edge and layer is given below, from the
-floorplan report of R37's final DEF (1,265 signal pins).
+floorplan report of R40's final DEF (1,265 signal pins).
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +203,32 @@ floorplan report of R37's final DEF (1,265 signal pins).
    * - south
      - M5
      - 528
-     - x = 3.516 to 355.884
+     - x = 4.812 to 357.180
      - ``rx_data_n``, ``rxclk_n``, ``tx_data_n``, ``txclk_n`` of lanes 0 to 7
    * - west
      - M4
      - 75
-     - y = 99.564 to 266.604
+     - y = 99.564 to 268.572
      - ``core_clk``, ``hclk``, AHB-Lite slave, ``scan_en``, scan ports
    * - west
      - M6
      - 75
-     - y = 100.560 to 267.856
+     - y = 100.560 to 269.776
      - ``core_rst_n``, ``hresetn``, AHB-Lite slave, ``scan_mode``, scan ports
    * - north
      - M5
      - 294
-     - x = 64.572 to 294.444
+     - x = 64.572 to 297.036
      - transaction-layer streams and credit buses
    * - north
      - M7
      - 293
-     - x = 64.912 to 294.864
+     - x = 64.976 to 297.424
      - transaction-layer streams and credit buses
 
 The packed receive stream would add 22 outputs on the north edge
 (``tl_rx_start[7:0]``, ``tl_rx_end[7:0]`` and ``tl_rx_start_port[5:0]``),
-which the RTL of R37 does not have. The west pins run from the clock and
+which the RTL of R40 does not have. The west pins run from the clock and
 reset pins at the bottom of the top band (``core_clk`` at y = 99.564 um)
 through the AHB-Lite slave to the scan pins. The transmit stream and the
 receive credits take the west half of the north edge, and the receive
@@ -237,7 +243,7 @@ bits, ``rxclk_n``, the other 16 receive bits, 16 transmit bits, ``txclk_n``
 and the other 16 transmit bits. The clock of each direction sits in the
 middle of its data bits. Each port lies directly below its partition pin
 and reaches it through its buffer in the strip (section 2.3). The lane
-positions are listed below, from the floorplan report of R37's final DEF.
+positions are listed below, from the floorplan report of R40's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -250,44 +256,44 @@ positions are listed below, from the floorplan report of R37's final DEF.
      - ``txclk_n`` x (um)
    * - 0
      - ``u_pair0``
-     - 3.516, 40.476
-     - 12.636
-     - 31.356
+     - 4.812, 41.772
+     - 13.932
+     - 32.652
    * - 1
      - ``u_pair0``
-     - 42.060, 78.972
-     - 51.132
-     - 69.900
+     - 43.356, 80.268
+     - 52.428
+     - 71.196
    * - 2
      - ``u_pair1``
-     - 87.756, 124.716
-     - 96.876
-     - 115.596
+     - 89.052, 126.012
+     - 98.172
+     - 116.892
    * - 3
      - ``u_pair1``
-     - 126.300, 163.212
-     - 135.372
-     - 154.140
+     - 127.596, 164.508
+     - 136.668
+     - 155.436
    * - 4
      - ``u_pair2``
-     - 196.188, 233.148
-     - 205.308
-     - 224.028
+     - 197.484, 234.444
+     - 206.604
+     - 225.324
    * - 5
      - ``u_pair2``
-     - 234.732, 271.644
-     - 243.804
-     - 262.572
+     - 236.028, 272.940
+     - 245.100
+     - 263.868
    * - 6
      - ``u_pair3``
-     - 280.428, 317.388
-     - 289.548
-     - 308.268
+     - 281.724, 318.684
+     - 290.844
+     - 309.564
    * - 7
      - ``u_pair3``
-     - 318.972, 355.884
-     - 328.044
-     - 346.812
+     - 320.268, 357.180
+     - 329.340
+     - 348.108
 
 Within a lane the receive bits run from ``rx_data_n[0]`` at the west end and
 the transmit bits from ``tx_data_n[0]``, at a pitch of 0.528 um or more.
@@ -310,9 +316,9 @@ R37's partition, and the partition hand-off read the same.
 The block has one supply, ``VDD`` with ``VSS``. The top's supply pins are
 its M7 straps, which cross the whole die except above the keep-out, and the
 chip grid must connect to them from above. The partition's supply pins are
-its M6 straps, which the top's M7 straps cross and join with vias. R37's
-top has 36 straps on ``VDD`` and 35 on ``VSS``, and its partition 18 on
-each net. The grid of both levels is listed below.
+its M6 straps, which the top's M7 straps cross and join with vias. R40's
+top has 36 straps on each net (R37's had 35 on ``VSS`` on the narrower
+die), and its partition 18 on each net. The grid of both levels is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +356,8 @@ a partition, because the lane wires rise there on M5. In the power grid
 stage of this line each M7 strap over a partition drops to the strip rail
 of its net through an M6 bar and a via stack between two lane pin columns,
 so the rails at 0.27 and 0.54 um are fed every 10.8 um (design
-specification, section 7.6). R37's power grid stage placed 58 such stacks.
+specification, section 7.6). The power grid stage of R39, whose grid R40
+keeps, placed 60 such stacks (58 in R37).
 
 4.2 IR drop
 -----------
@@ -376,19 +383,22 @@ power, 3 mW for each 256x256 macro and 1.5 mW for each smaller one, which is
      - R37
    * - top
      - 2%
-     - 1.22% (8.6 mV)
-     - R37
+     - 1.61% (11.3 mV)
+     - R39
 
-The partition's worst drop is 0.37% on VDD and 0.30% on VSS. The top's is
-1.22% on VDD, at the ``core_clk`` buffer
-``clkbuf_8_89__f_core_clk_registers_net`` (21.4, 242.2), and 1.07% on VSS,
-at the receive hold-buffer macro ``u_rx_hold3`` (246.5, 206.6). Over the
-528 buffers of the lane port strip it is at most 0.45% on VDD and 0.51% on
-VSS, read from the voltage files of R37's IR check. Before the strip feed
-(R32) the strip under the two inner partitions was fed from one end only
-and read 25.02%. The workload power of R37 is 15.56 mW for the partition
-and 201.04 mW for the top with its partitions. The macros' share of it is
-an estimate, because the macros have only a typical view.
+The top's figures are those of R39's whole run, whose database R40 keeps
+with 49 cells of another flavour and no wire moved. The partition's worst
+drop is 0.37% on VDD and 0.30% on VSS. The top's is 1.52% (10.7 mV) on
+VDD and 1.61% (11.3 mV) on VSS, both at the receive hold-buffer macro
+``u_rx_hold1`` (234.4, 207.0). R37 read 1.22% on VDD and 1.07% on VSS.
+Over the
+528 buffers of the lane port strip the drop is at most 0.58% on VDD and
+0.33% on VSS, read from the voltage files of R39's IR check (0.45% and
+0.51% in R37). Before the strip feed (R32) the strip under the two inner
+partitions was fed from one end only and read 25.02%. The workload power
+is 15.56 mW for the partition (R37) and 200.6 mW for the top with its
+partitions (R39). The macros' share of it is an estimate, because the
+macros have only a typical view.
 
 5 Clocks
 ========
@@ -436,8 +446,8 @@ continues. The insertion limit of 600 ps from the pin and the skew limit of
 100 ps apply to the flat hierarchy. The macros are clocked about one buffer
 stage ahead of the registers around them, to cover their hold, and are left
 out of the skew. The figures are listed below. The register and pin
-arrivals come from R37's final stage, which also reads the partition view's
-insertion, and the flat figures from the own clock script on R37's routed
+arrivals come from R40's final stage, which also reads the partition view's
+insertion, and the flat figures from the own clock script on R40's routed
 hierarchy.
 
 .. list-table::
@@ -449,13 +459,13 @@ hierarchy.
      - FF
      - Run
    * - Top registers, min, mean, max
-     - 460.8, 482.7, 508.3
-     - 255.0, 266.6, 284.3
-     - R37
+     - 469.1, 506.2, 562.9
+     - 265.9, 286.4, 326.8
+     - R40
    * - Partition ``core_clk`` pins
-     - 335.9 to 339.4
-     - 188.8 to 192.5
-     - R37
+     - 357.4 to 364.2
+     - 204.5 to 209.7
+     - R40
    * - Insertion in the partition view
      - 167.1
      - 109.3
@@ -916,13 +926,11 @@ lines in another order.
 11 Known limits and open items
 ==============================
 
-The partition passes the sign-off command on R37. The top passes every
-check of it on R37 but the RTL comparison of its final netlist (section
-1). The block is not released,
-because the receive path of this line is the frozen one, the bench run
-``x1_stall`` fails, run ``replay`` fails at seed 2, and the line has moved on
-from R37's sources. The open items and the limits of the hand-off views are
-listed below.
+The partition passes the sign-off command on R37. The top's state under the
+sign-off command is SIGNOFF_STATE The block is not released, because the
+receive path of this line is the frozen one, the bench run ``x1_stall``
+fails and run ``replay`` fails at seed 2 on the RTL of commit ``8fe97c2``.
+The open items and the limits of the hand-off views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -937,11 +945,14 @@ listed below.
        this line, so the hold buffer discards TLPs under legal traffic and
        the partner replays them (review cases R2-2 and PF-1 to PF-4). In the
        bench run ``workload`` on the frozen RTL it discarded 4 to 10 TLPs a
-       port in 8,000 cycles. Two rewrites were made apart from this line.
-       The first had no discard but took about 65,600 cells more than the
-       frozen units. The second took 25,401 cells more, still discarded 25
-       to 35 TLPs with eight x1 ports in step and missed 1.0 GHz by 485 ps
-       at SS.
+       port in 8,000 cycles. Three rewrites were made apart from this line,
+       and each missed a bar. The first had no discard but took about
+       65,600 cells more than the frozen units. The second took 25,401 cells
+       more, still discarded 25 to 35 TLPs with eight x1 ports in step and
+       missed 1.0 GHz by 485 ps at SS. The third discarded nothing in the
+       receive runs at seeds 1 to 6, but took 74,894 cells for the two
+       units against a bar of 50,026, missed 1.0 GHz by 396 ps at SS and
+       lowered the transmit figure of ``workload`` to 969.
      - R19, bench run ``workload``
    * - Receive stall bound, eight x1 ports
      - Eight x1 ports receiving back-to-back 256-byte writes with
@@ -951,50 +962,31 @@ listed below.
        section 3.5).
      - bench run ``x1_stall``
    * - Replay at seed 2
-     - On R37's RTL port 1 delivers no TLP for the 1,000 cycles after its
-       retrain. The hold buffer refuses rows for sequence 101 (5 free, 6
-       needed), so the good TLP is discarded and its replay is refused
-       again, and only the partner's replay timer (1,500 cycles) recovers
-       the port. ``tl_rx_ready`` stays high, so the cause is the receive
-       path above. Sign-off runs seed 1, which passes. With the framer of
-       commit ``d336a4f`` the run passes at seeds 1 to 20, only because
-       the transmit order moved the traffic.
+     - On the RTL of commit ``8fe97c2`` port 1 delivers no TLP for the
+       1,000 cycles after its retrain. The hold buffer refuses rows for
+       sequence 101 (5 free, 6 needed), so the good TLP is discarded and
+       its replay is refused again, and only the partner's replay timer
+       (1,500 cycles) recovers the port. ``tl_rx_ready`` stays high, so the
+       cause is the receive path above. Sign-off runs seed 1, which passes.
+       The RTL of R40 carries the framer of commit ``d336a4f``, on which
+       the run passes at seeds 1 to 20, only because the transmit order
+       moved the traffic. The receive path is unchanged.
      - bench run ``replay``, seed 2
-   * - RTL comparison of the top's final netlist
-     - The comparison of R37's final netlist reports 2,151 of 23,147
-       registers' next states different, 2,150 of them unmatched (mostly
-       256-bit transmit vectors) and one, ``u_rx_framer.ctx_header_pending``,
-       different. In the same run the equivalence check proves the final
-       netlist equal to the synthesized one, which holds the same 26,323
-       flip-flops, and the RTL comparison of the synthesized netlist
-       proves 26,503 of 26,503 registers, 593 outputs and 3,123 macro
-       inputs equal. The 3,360 RTL registers without a partner of the same
-       name are array bits that synthesis named by flat position and
-       registers that it merged. The synthesis of commit ``7a9e913`` names
-       them as the comparison does, and its netlist passes the comparison
-       unplaced with nothing unproved. A routed top on it is still to come.
-     - R37
-   * - Start utilization and die
-     - R37's floorplan starts at 54.9% against the plan's 52% within 2
-       points, because the top's cells grew after RTL freeze (161,015 at
-       synthesis, against 280,000 planned). The die of commit ``dd26b2d``
-       (362.016 x 271.512 um, 1.5% above the derived outline) reads 53.7%
-       on R37's netlist. No routed top on that die is handed off.
-     - R37, R38
-   * - Transmit framer
-     - R37 does not carry the framer of commit ``d336a4f``, in which a TLP
-       that fits before the EDS only in its slot goes ahead of a due DLLP.
-       On R37's RTL the transmit figure of ``workload`` is 966 to 972
-       beats a kilocycle over seeds 1 to 30, 19 of them below the 970
-       target (971 at seed 1 in R37's sign-off run). With the change it is
-       970 to 976 at seeds 1 to 10 and 971 to 975 at seeds 11 to 30.
-     - R37, bench run ``workload``
+   * - Transmit framer carry storage
+     - The framer's held count stays zero, so its carry storage and the
+       take rule's compare for a held count of 7 serve no function. This is
+       proved by induction in all four port modes
+       (``make formal-framer-carry``) under five assumptions read from the
+       upstream RTL and not proved, and it does not cover a change of port
+       mode. The logic stays in the RTL, since removing it changes the
+       frozen RTL and needs a rebuild of the top.
+     - ``make formal-framer-carry``
    * - Transmit window at the top
      - The partition view lumps each pin's clock path and launch into one
        arc, so the top's sign-off credits no common clock path inside the
        partition. The ``tx_data`` strip buffers take the SLVT flavour,
        which leaves 7.7 ps of setup and 8.1 ps of hold at SS.
-     - R37
+     - R40
    * - Top GDS outline
      - The M7 supply straps reach 0.009 um below the south edge of the die
        (KLayout's open of the top's GDS).
