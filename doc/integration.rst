@@ -65,6 +65,16 @@ datasheet, and they are listed below.
        failed to open, the top's GDS opened with a warning), the floorplan
        reports and the 6 and 29 scan chains traced in each netlist, in
        785 s.
+   * - R40 hand-off
+     - ``make handoff``
+     - ``68dd8b7``
+     - A clone of ``68dd8b7`` with the build folder of R39 and R40, the
+       top's final stage named as R40 at ``68dd8b7`` and the partition's as
+       R37 at ``8fe97c2``, two threads. Every stage stamp of both levels
+       current. The views of both levels (22 files in the manifest, none
+       failed to open, the top's GDS opened with a warning), the floorplan
+       reports and the 6 and 29 scan chains traced in each netlist, in
+       796 s.
 
 2 Outline and placement
 =======================
@@ -85,7 +95,7 @@ macros lie on a 0.432 um grid, which holds the M3 and M5 tracks.
 
 The block positions below were read from R40's final DEF with the
 floorplan report script of the hand-off target
-(``scripts/handoff/floorplan.py``).
+(``scripts/handoff/floorplan.py``), and the R40 hand-off read the same.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +548,9 @@ size, the data's in the SLVT flavour. The partition view lumps each pin's
 clock path and launch into one arc, so sign-off derates the data late and
 the clock early with no common path to credit. With the faster data buffer
 and the 30 ps setup uncertainty, the ``tx_data`` outputs keep 7.7 ps of
-setup and 8.1 ps of hold at SS and 6.3 ps of setup at FF, the worst output
-items of R37's sign-off run. The per-lane table of R37 gives the figures
+setup and 8.1 ps of hold at SS and 6.3 ps of setup at FF. These are the
+worst output items of R39's whole run, and R40's final stage reads the same
+in its one-corner reports. The per-lane table of R37 gives the figures
 below, worst over the eight lanes, without uncertainty.
 
 .. list-table::
@@ -630,7 +641,7 @@ chain shifts on its own clock pin at 10.0 ns in ``shift`` mode, and
 ``scan_mode`` gates every chain end. The reset synchronizer flops are left
 off the chains. The chains are listed below, as they were traced from each
 ``scan_out`` port back to its ``scan_in`` port through the delivered
-netlists by the R37 hand-off (29 of 29 at the top, 6 of 6 in the
+netlists by the R40 hand-off (29 of 29 at the top, 6 of 6 in the
 partition).
 
 .. list-table::
@@ -642,7 +653,7 @@ partition).
      - Flops each
    * - 0 to 3
      - ``core_clk``
-     - 6,563 each
+     - 6,577, 6,577, 6,577 and 6,576
    * - 4
      - ``hclk``
      - 67
@@ -800,7 +811,7 @@ netlist of each level with the SPEF of a corner and the SDC of a mode, one
 session for each corner and mode, with the top linked to the partition's
 Liberty view of that corner, and runs ``report_checks``. OpenSTA also reads
 every Liberty view of both levels in one session, KLayout the GDS and
-OpenROAD the LEF. The results of the R37 hand-off are listed below.
+OpenROAD the LEF. The results of the R40 hand-off are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +823,7 @@ OpenROAD the LEF. The results of the R37 hand-off are listed below.
    * - netlist, SPEF and both SDC of each level
      - OpenSTA
      - clean in all 12 sessions, 130,719 cells and 5 clocks in the
-       partition, 180,986 cells and 18 clocks in the top. The taps link as
+       partition, 185,774 cells and 18 clocks in the top. The taps link as
        black boxes, and so do the fillers in the partition's netlist, which
        is expected.
    * - Liberty, six views
@@ -821,18 +832,20 @@ OpenROAD the LEF. The results of the R37 hand-off are listed below.
    * - ``lane_pair.lef``, ``murmanite_dll.lef``
      - OpenROAD
      - clean, 749 and 1,267 pins, outlines 78.192 x 97.200 um and
-       359.424 x 269.568 um
+       362.016 x 271.512 um
    * - ``lane_pair.gds``
      - KLayout
      - clean, 126 cells, one top cell with the LEF's outline
    * - ``murmanite_dll.gds``
      - KLayout
-     - opened with a warning. The M7 supply straps reach 0.009 um below the
-       south edge of the die. The three SRAM cells are empty.
+     - opened with a warning. Shapes reach 0.009 um below the south edge
+       of the die, as the M7 supply straps did in R37. The three SRAM cells
+       are empty.
 
-The worst slack that each OpenSTA session of the R37 hand-off read is given
-below. The top's ``func`` figures equal the one-corner reports of R37's
-final stage and the slack items of its sign-off run. In the top's SPEF 36
+The worst slack that each OpenSTA session of the R40 hand-off read is given
+below. The top's ``func`` figures equal the one-corner reports of R40's
+final stage, and the top's figures of both modes equal the slack items of
+R39's whole run. In the top's SPEF 36
 drivers have no parasitics, because they drive no load (section 11), and in
 the partition's SPEF one.
 
@@ -859,12 +872,12 @@ the partition's SPEF one.
      - SS, TT, FF
      - ``func``
      - 7.7, 7.2, 6.3
-     - 8.1, 9.8, 5.1
+     - 8.1, 11.3, 5.0
    * - ``murmanite_dll``
      - SS, TT, FF
      - ``shift``
-     - 500.6, 598.2, 651.7
-     - 18.3, 9.8, 5.0
+     - 542.3, 631.6, 676.8
+     - 20.8, 11.3, 5.0
 
 10.3 Partition hand-off
 -----------------------
@@ -988,16 +1001,17 @@ The open items and the limits of the hand-off views are listed below.
        which leaves 7.7 ps of setup and 8.1 ps of hold at SS.
      - R40
    * - Top GDS outline
-     - The M7 supply straps reach 0.009 um below the south edge of the die
-       (KLayout's open of the top's GDS).
-     - R37 hand-off
+     - Shapes of the top's GDS reach 0.009 um below the south edge of the
+       die (KLayout's open of the top's GDS). In R37 these were the M7
+       supply straps.
+     - R40 hand-off
    * - Unloaded clock buffer in the partition
      - The root buffer ``clkbuf_0_core_clk`` drives a net without a load.
-     - R37 hand-off
+     - R37 hand-off, R40 hand-off
    * - Top drivers without parasitics
      - 36 drivers of the top's SPEF have no parasitics, because they drive
        no load. These are the inputs ``hwdata[31:16]`` and ``htrans[0]``,
        which the netlist leaves unconnected, 10 output bits of the sequence
        table, the 8 bits of ``ev_tx_timeout`` in replay control and the
-       clock buffer ``clkbuf_3_6_0_core_clk_registers_net``.
-     - R37 hand-off
+       clock buffer ``clkbuf_3_7_0_core_clk_registers_net``.
+     - R40 hand-off
