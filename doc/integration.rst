@@ -14,20 +14,19 @@ The partition is hardened once and delivered with its own views, so that the
 top can be read either flat or with the partition as a block.
 
 This datasheet describes the block as it will be handed off, which is the
-routed hierarchy of run R40. Its partition is that of R37 (commit
-``8fe97c2``), rebuilt from a clean checkout with the figures of R30. Its
-top was rebuilt from synthesis as R39 on the RTL of this line, which
-carries the transmit framer's take rule of commit ``d336a4f``, with the
-register names of the synthesis of commit ``7a9e913`` and on the die of
-commit ``dd26b2d``. R40 takes R39's ECO database through the
-``eco_ports`` stage and the final stage again. The ``eco_ports`` stage
-swaps 15 clock buffers and 34 data-path cells to their SLVT twins of the
-same footprint and moves no wire. The RTL carries the credit cut outside
-DL_Active and the SDS rule of the design specification (section 11), and
-the RTL of commit ``e8c2455``, which has both, passes the bench run
-``fc_limits`` at seeds 1 to 40. Every lane port reaches its partition pin
-through one buffer of the top, placed on a strip of rows below the
-partitions (design specification, section 7.6).
+routed hierarchy of run R40. Its partition is that of R37, built from a
+clean checkout of commit ``8fe97c2`` with the figures of R30. Its top was
+rebuilt from synthesis as R39, on the RTL of this line with the transmit
+framer's take rule of commit ``d336a4f``, the register names of the
+synthesis of commit ``7a9e913`` and the die of commit ``dd26b2d``. R40
+takes R39's ECO database through the ``eco_ports`` stage and then the final
+stage again. That stage swaps 15 clock buffers and 34 data-path cells to
+their SLVT twins of the same footprint and moves no wire (section 9). The
+RTL carries the credit cut outside DL_Active and the SDS rule of the design
+specification (section 11), with which the RTL of commit ``e8c2455``
+passes the bench run ``fc_limits`` at seeds 1 to 40. Every lane port
+reaches its partition pin through one buffer of the top, placed on a strip
+of rows below the partitions (design specification, section 7.6).
 
 The partition passes the sign-off command on R37. R39's whole run on the
 top, on the database that R40 takes before ``eco_ports``, passed 27 checks
@@ -723,9 +722,14 @@ budgets of each mode are listed below (delays in ps, maximum and minimum).
      - as ``func``
 
 The port registers must lie within 50 ps of their clock's mean arrival for
-these budgets to hold. The sign-off command's clock check passes on R37,
-with every one of the 1,466 ``core_clk`` port registers within 18.6 ps of
-the mean at SS, and the ECO stage of R37 delayed no clock pin.
+these budgets to hold. R39's whole run failed the sign-off command's clock
+check at SS, because 3 of the 1,466 ``core_clk`` port registers lay up to
+53.6 ps from the mean, behind a late branch of the register tree. The
+``eco_ports`` stage of R40 swaps the 15 clock buffers above the late port
+registers to SLVT, which brings the worst port register to 44.7 ps from the
+mean at SS in the stage's own measure. That measure reads about 3 ps more
+than the check's. CLOCK_CHECK_R40 The ECO stage of R39 delayed no clock
+pin.
 
 9.2 Constraint files
 --------------------
@@ -740,6 +744,16 @@ hold check, and those between ``core_clk`` and each ``rxclk`` by the same
 bound in the partition's constraints. The top's SDC reads the partition as a
 block and does not repeat the lane bounds, so a flat analysis of the
 hierarchy must add them, as ``make own-lane-table`` does.
+
+In a flat analysis the partitions' registers count in the mean clock
+arrival from which the ``core_clk`` port budgets are counted. They move it
+from 506.2 to 519.0 ps at SS in R39's flat timing, so every ``core_clk``
+input launches about 13 ps later than in the top's own sessions. The
+``eco_ports`` stage of R40 swaps 34 cells of the input-port paths to SLVT
+against an estimate of that reference, 17.3 ps later, which errs on the
+strict side. The own flat timing of R40 in ``func`` reads +11.4 ps of
+setup and +20.8 ps of hold at SS, and +15.5 ps of setup and +5.0 ps of hold
+at FF (R39 read -0.5 ps of setup at SS).
 
 10 Views
 ========
