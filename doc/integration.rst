@@ -480,13 +480,17 @@ hierarchy.
      - 109.3
      - R37
    * - Flat insertion, limit 600
-     - 529.7
-     - 343.8
-     - R37
+     - 562.9
+     - 374.6
+     - R40
    * - Flat skew, limit 100
-     - 68.9
-     - 51.1
-     - R37
+     - 93.8
+     - 69.3
+     - R40
+
+In R40 the flat insertion and skew are set by the top's own registers, and
+the skew at SS lies 6.2 ps inside its limit. R37 read a flat skew of
+68.9 ps at SS and 51.1 ps at FF.
 
 5.3 Receive clocks
 ------------------
@@ -499,8 +503,9 @@ same cell over wires of the same length, so the window reaches the
 partition pins shifted by the buffer stage and narrowed only by the spread
 between the lane's buffers. The insertion limit of 200 ps counts from the
 die pin, so the top's buffer stage and the partition's tree share it. The
-per-lane table of R37 (``runs/lane_table.csv``, from the routed and
-extracted hierarchy) gives the figures below, worst over the eight lanes.
+own clock script on R40's routed and extracted hierarchy gives the figures
+below, worst over the eight lanes. These are the figures of the per-lane
+table (``runs/lane_table.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +516,8 @@ extracted hierarchy) gives the figures below, worst over the eight lanes.
      - FF
      - Limit
    * - Receive setup margin against the window
-     - 299.0
-     - 293.0
+     - 299.1
+     - 293.1
      - at least 0
    * - Receive hold margin against the window
      - 205.6
@@ -524,12 +529,13 @@ extracted hierarchy) gives the figures below, worst over the eight lanes.
      - at most 20
    * - ``rxclk`` insertion from the die pin
      - 145.3
-     - 85.1
+     - 85.2
      - at most 200
 
 In the partition's own clock check of R37 the capture flops of its two
 lanes sit at a mean of 96.4 and 98.5 ps from the partition pins at SS, so
-the strip buffer and its wires take about 45 ps of the lane's insertion.
+the strip buffer and its wires take about 45 to 47 ps of the lane's
+insertion in R40.
 
 5.4 Forwarded transmit clocks
 -----------------------------
@@ -549,7 +555,7 @@ the clock early with no common path to credit. With the faster data buffer
 and the 30 ps setup uncertainty, the ``tx_data`` outputs keep 7.7 ps of
 setup and 8.1 ps of hold at SS and 6.3 ps of setup at FF. These are the
 worst output items of R39's whole run, and R40's final stage reads the same
-in its one-corner reports. The per-lane table of R37 gives the figures
+in its one-corner reports. The own clock script on R40 gives the figures
 below, worst over the eight lanes, without uncertainty.
 
 .. list-table::
