@@ -30,7 +30,8 @@ of rows below the partitions (design specification, section 7.6).
 
 The partition passes the sign-off command on R37. R39's whole run on the
 top, on the database that R40 takes before ``eco_ports``, passed 27 checks
-with the RTL comparison among them, and failed two (section 11).
+with the RTL comparison among them, and failed two (section 11). R40's
+release run had not ended when this datasheet was written.
 
 The receive stream is specified packed at DW boundaries with the outputs
 ``tl_rx_start``, ``tl_rx_end`` and ``tl_rx_start_port`` (interface
@@ -734,8 +735,8 @@ check at SS, because 3 of the 1,466 ``core_clk`` port registers lay up to
 ``eco_ports`` stage of R40 swaps the 15 clock buffers above the late port
 registers to SLVT, which brings the worst port register to 44.7 ps from the
 mean at SS in the stage's own measure. That measure reads about 3 ps more
-than the check's. CLOCK_CHECK_R40 The ECO stage of R39 delayed no clock
-pin.
+than the check's. The clock check of R40's release run had not ended when
+this datasheet was written. The ECO stage of R39 delayed no clock pin.
 
 9.2 Constraint files
 --------------------
@@ -959,8 +960,13 @@ lines in another order.
 11 Known limits and open items
 ==============================
 
-The partition passes the sign-off command on R37. The top's state under the
-sign-off command is SIGNOFF_STATE The block is not released, because the
+The partition passes the sign-off command on R37. R39's whole run on the
+top failed the clock check on the skew of its port registers (section 9.1)
+and the level check, which read a release run of the partition that had
+failed on its bench figures alone. Those figures have since been renewed.
+R40's release run had passed 21 checks, among them the RTL comparison,
+every slack item and DRC, when this datasheet was written, and its clock
+and IR checks had not ended. The block is not released, because the
 receive path of this line is the frozen one, the bench run ``x1_stall``
 fails and run ``replay`` fails at seed 2 on the RTL of commit ``8fe97c2``.
 The open items and the limits of the hand-off views are listed below.
