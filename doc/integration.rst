@@ -674,9 +674,10 @@ partition).
      - 568, in ``u_pairk``
 
 A receive path with the packed stream would change the top's register
-count and with it the lengths of chains 0 to 3. The shift simulation of R37
+count and with it the lengths of chains 0 to 3. The shift simulation of R40
 passes 6 of 6 chains on the partition's routed netlist and 29 of 29 on the
-top's.
+top's, and the four-state simulation of R40's routed netlists finds 18 of
+18 groups known and released.
 
 9 Constraints
 =============
@@ -963,7 +964,8 @@ lines in another order.
 The partition passes the sign-off command on R37. R39's whole run on the
 top failed the clock check on the skew of its port registers (section 9.1)
 and the level check, which read a release run of the partition that had
-failed on its bench figures alone. Those figures have since been renewed.
+failed on its bench figures alone. With those figures renewed, the
+partition's release run on R37 ends in SIGNOFF PASS with 28 checks.
 R40's release run had passed 21 checks, among them the RTL comparison,
 every slack item and DRC, when this datasheet was written, and its clock
 and IR checks had not ended. The block is not released, because the
