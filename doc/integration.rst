@@ -605,7 +605,9 @@ The effect of each reset asserted alone is given below.
 
 The release of ``core_rst_n`` must reach its synchronizers within one core
 cycle (a 1,000 ps bound in the SDC), and ``hresetn`` is timed as an AHB
-input. ``scan_mode`` bypasses every reset synchronizer.
+input. ``scan_mode`` bypasses every reset synchronizer. The four-state
+reset simulation of R40's routed netlists finds all 18 output groups known
+and released after ``core_rst_n``.
 
 7 Modes
 =======
@@ -676,8 +678,7 @@ partition).
 A receive path with the packed stream would change the top's register
 count and with it the lengths of chains 0 to 3. The shift simulation of R40
 passes 6 of 6 chains on the partition's routed netlist and 29 of 29 on the
-top's, and the four-state simulation of R40's routed netlists finds 18 of
-18 groups known and released.
+top's.
 
 9 Constraints
 =============
