@@ -505,8 +505,8 @@ partition pins shifted by the buffer stage and narrowed only by the spread
 between the lane's buffers. The insertion limit of 200 ps counts from the
 die pin, so the top's buffer stage and the partition's tree share it. The
 own clock script on R40's routed and extracted hierarchy gives the figures
-below, worst over the eight lanes. These are the figures of the per-lane
-table (``runs/lane_table.csv``).
+below, worst over the eight lanes. The per-lane table of R40
+(``runs/lane_table.csv``) reads the same.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +737,8 @@ check at SS, because 3 of the 1,466 ``core_clk`` port registers lay up to
 ``eco_ports`` stage of R40 swaps the 15 clock buffers above the late port
 registers to SLVT, which brings the worst port register to 44.7 ps from the
 mean at SS in the stage's own measure. That measure reads about 3 ps more
-than the check's. The clock check of R40's release run had not ended when
-this datasheet was written. The ECO stage of R39 delayed no clock pin.
+than the check's. The clock check of R40's release run passes 16 of 16
+items. The ECO stage of R39 delayed no clock pin.
 
 9.2 Constraint files
 --------------------
@@ -967,9 +967,9 @@ top failed the clock check on the skew of its port registers (section 9.1)
 and the level check, which read a release run of the partition that had
 failed on its bench figures alone. With those figures renewed, the
 partition's release run on R37 ends in SIGNOFF PASS with 28 checks.
-R40's release run had passed 21 checks, among them the RTL comparison,
-every slack item and DRC, when this datasheet was written, and its clock
-and IR checks had not ended. The block is not released, because the
+R40's release run had passed 26 checks, among them the RTL comparison,
+every slack item, DRC and the clock check, when this datasheet was
+written, and its IR check had not ended. The block is not released, because the
 receive path of this line is the frozen one, the bench run ``x1_stall``
 fails and run ``replay`` fails at seed 2 on the RTL of commit ``8fe97c2``.
 The open items and the limits of the hand-off views are listed below.
