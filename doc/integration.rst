@@ -14,11 +14,11 @@ The partition is hardened once and delivered with its own views, so that the
 top can be read either flat or with the partition as a block.
 
 This datasheet describes the block as it will be handed off, which is the
-routed hierarchy of run R40. Its partition is that of R37, built from a
+routed hierarchy of run R41. Its partition is that of R37, built from a
 clean checkout of commit ``8fe97c2`` with the figures of R30. Its top was
 rebuilt from synthesis as R39, on the RTL of this line with the transmit
 framer's take rule of commit ``d336a4f``, the register names of the
-synthesis of commit ``7a9e913`` and the die of commit ``dd26b2d``. R40
+synthesis of commit ``7a9e913`` and the die of commit ``dd26b2d``. R41
 takes R39's ECO database through the ``eco_ports`` stage and then the final
 stage again. That stage swaps 15 clock buffers and 34 data-path cells to
 their SLVT twins of the same footprint and moves no wire (section 9). The
@@ -29,15 +29,15 @@ reaches its partition pin through one buffer of the top, placed on a strip
 of rows below the partitions (design specification, section 7.6).
 
 The partition passes the sign-off command on R37. R39's whole run on the
-top, on the database that R40 takes before ``eco_ports``, passed 27 checks
-with the RTL comparison among them, and failed two (section 11). R40's
+top, on the database that R41 takes before ``eco_ports``, passed 27 checks
+with the RTL comparison among them, and failed two (section 11). R41's
 release run had not ended when this datasheet was written.
 
 The receive stream is specified packed at DW boundaries with the outputs
 ``tl_rx_start``, ``tl_rx_end`` and ``tl_rx_start_port`` (interface
 specification, section 3.5), which the RTL of this line does not have yet.
 
-Every figure names the run that produced it. Runs R16 to R40 are those of
+Every figure names the run that produced it. Runs R16 to R41 are those of
 the run records. Three further runs of ``make`` targets are named in this
 datasheet, and they are listed below.
 
@@ -65,11 +65,11 @@ datasheet, and they are listed below.
        failed to open, the top's GDS opened with a warning), the floorplan
        reports and the 6 and 29 scan chains traced in each netlist, in
        785 s.
-   * - R40 hand-off
+   * - R41 hand-off
      - ``make handoff``
      - ``68dd8b7``
-     - A clone of ``68dd8b7`` with the build folder of R39 and R40, the
-       top's final stage named as R40 at ``68dd8b7`` and the partition's as
+     - A clone of ``68dd8b7`` with the build folder of R39 and R41, the
+       top's final stage named as R41 at ``68dd8b7`` and the partition's as
        R37 at ``8fe97c2``, two threads. Every stage stamp of both levels
        current. The views of both levels (22 files in the manifest, none
        failed to open, the top's GDS opened with a warning), the floorplan
@@ -84,7 +84,7 @@ datasheet, and they are listed below.
 
 The die is 362.016 x 271.512 um (4:3), with its origin at the south-west
 corner. The outline derived at RTL freeze is 359.424 x 269.568 um (design
-specification, sections 7.5 and 7.6). The die of R39 and R40 is 1.5%
+specification, sections 7.5 and 7.6). The die of R39 and R41 is 1.5%
 larger in area, inside the 2% goal, because the top's cells grew after the
 freeze and the floorplan of R37 on the derived outline started at 54.9%
 where the plan asks for 52% within 2 points. Its width is a whole number of
@@ -93,9 +93,9 @@ steps of the partition grid. The four partitions stand on a strip of
 SRAM macros sit below the north edge. The x origins of the partitions and
 macros lie on a 0.432 um grid, which holds the M3 and M5 tracks.
 
-The block positions below were read from R40's final DEF with the
+The block positions below were read from R41's final DEF with the
 floorplan report script of the hand-off target
-(``scripts/handoff/floorplan.py``), and the R40 hand-off read the same.
+(``scripts/handoff/floorplan.py``), and the R41 hand-off read the same.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ floorplan report script of the hand-off target
 
 The keep-out is 30.240 x 50.000 um and reaches the die's south edge,
 between ``u_pair1`` and ``u_pair2``. It spans x = 165.888 to 196.128 um and
-y = 0 to 50.000 um (R40), centred on the die.
+y = 0 to 50.000 um (R41), centred on the die.
 It carries a placement blockage and routing obstructions on M1 to M7, so it
 holds no cell and no wire of the block, and the rows of the lane port strip
 stop at it. The top's M7 straps above it stop at its north edge. The top's
@@ -159,7 +159,7 @@ from their pins differ by at most one site (0.054 um). The buffers are fixed
 at the floorplan and held ``dont_touch`` with their nets, so repair and the
 clock tree leave them as placed. These are the rules of the design
 specification, section 7.6. The ECO stage moves the 256 ``tx_data``
-buffers to the SLVT flavour in place (section 5.4). The strip of R40 is
+buffers to the SLVT flavour in place (section 5.4). The strip of R41 is
 listed below.
 
 .. list-table::
@@ -171,23 +171,23 @@ listed below.
      - Run
    * - ``BUFx4_ASAP7_75t_R`` (``rx_data``, ``rxclk``, ``txclk``)
      - 272, row 1, fixed
-     - R40
+     - R41
    * - ``BUFx4_ASAP7_75t_SL`` (``tx_data``)
      - 256, row 1, fixed
-     - R40
+     - R41
    * - Ports directly below their partition pins
      - 528 of 528
-     - R40
+     - R41
    * - Spread of a lane's buffer offsets from their pins
      - at most 0.048 um
-     - R40
+     - R41
    * - Receive distances, port to buffer and buffer to partition pin,
        pin centre to pin centre
      - 0.329 to 0.378 um and 0.692 to 0.740 um
-     - R40
+     - R41
 
-The counts were read from R40's final DEF. The other figures come from the
-floorplan check of R40, which reads the scan-stage database that R40 shares
+The counts were read from R41's final DEF. The other figures come from the
+floorplan check of R41, which reads the scan-stage database that R41 shares
 with R39. The strip is fixed from the floorplan on. Every figure of the
 table equals R37's.
 
@@ -199,7 +199,7 @@ table equals R37's.
 
 The top has two supply pins and its signal pins on the west, north and
 south edges. The pin map by edge and layer is given below, from the
-floorplan report of R40's final DEF (1,265 signal pins).
+floorplan report of R41's final DEF (1,265 signal pins).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ floorplan report of R40's final DEF (1,265 signal pins).
 
 The packed receive stream would add 22 outputs on the north edge
 (``tl_rx_start[7:0]``, ``tl_rx_end[7:0]`` and ``tl_rx_start_port[5:0]``),
-which the RTL of R40 does not have. The west pins run from the clock and
+which the RTL of R41 does not have. The west pins run from the clock and
 reset pins at the bottom of the top band (``core_clk`` at y = 99.564 um)
 through the AHB-Lite slave to the scan pins. The transmit stream and the
 receive credits take the west half of the north edge, and the receive
@@ -253,7 +253,7 @@ bits, ``rxclk_n``, the other 16 receive bits, 16 transmit bits, ``txclk_n``
 and the other 16 transmit bits. The clock of each direction sits in the
 middle of its data bits. Each port lies directly below its partition pin
 and reaches it through its buffer in the strip (section 2.3). The lane
-positions are listed below, from the floorplan report of R40's final DEF.
+positions are listed below, from the floorplan report of R41's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ R37's partition, and the partition hand-off read the same.
 The block has one supply, ``VDD`` with ``VSS``. The top's supply pins are
 its M7 straps, which cross the whole die except above the keep-out, and the
 chip grid must connect to them from above. The partition's supply pins are
-its M6 straps, which the top's M7 straps cross and join with vias. R40's
+its M6 straps, which the top's M7 straps cross and join with vias. R41's
 top has 36 straps on each net (R37's had 35 on ``VSS`` on the narrower
 die), and its partition 18 on each net. The grid of both levels is listed below.
 
@@ -366,7 +366,7 @@ a partition, because the lane wires rise there on M5. In the power grid
 stage of this line each M7 strap over a partition drops to the strip rail
 of its net through an M6 bar and a via stack between two lane pin columns,
 so the rails at 0.27 and 0.54 um are fed every 10.8 um (design
-specification, section 7.6). The power grid stage of R39, whose grid R40
+specification, section 7.6). The power grid stage of R39, whose grid R41
 keeps, placed 60 such stacks (58 in R37).
 
 4.2 IR drop
@@ -396,7 +396,7 @@ power, 3 mW for each 256x256 macro and 1.5 mW for each smaller one, which is
      - 1.61% (11.3 mV)
      - R39
 
-The top's figures are those of R39's whole run, whose database R40 keeps
+The top's figures are those of R39's whole run, whose database R41 keeps
 with 49 cells of another flavour and no wire moved. The partition's worst
 drop is 0.37% on VDD and 0.30% on VSS. The top's is 1.52% (10.7 mV) on
 VDD and 1.61% (11.3 mV) on VSS, both at the receive hold-buffer macro
@@ -456,8 +456,8 @@ continues. The insertion limit of 600 ps from the pin and the skew limit of
 100 ps apply to the flat hierarchy. The macros are clocked about one buffer
 stage ahead of the registers around them, to cover their hold, and are left
 out of the skew. The figures are listed below. The register and pin
-arrivals come from R40's final stage, which also reads the partition view's
-insertion, and the flat figures from the own clock script on R40's routed
+arrivals come from R41's final stage, which also reads the partition view's
+insertion, and the flat figures from the own clock script on R41's routed
 hierarchy.
 
 .. list-table::
@@ -471,11 +471,11 @@ hierarchy.
    * - Top registers, min, mean, max
      - 469.1, 506.2, 562.9
      - 265.9, 286.4, 326.8
-     - R40
+     - R41
    * - Partition ``core_clk`` pins
      - 357.4 to 364.2
      - 204.5 to 209.7
-     - R40
+     - R41
    * - Insertion in the partition view
      - 167.1
      - 109.3
@@ -483,13 +483,13 @@ hierarchy.
    * - Flat insertion, limit 600
      - 562.9
      - 374.6
-     - R40
+     - R41
    * - Flat skew, limit 100
      - 93.8
      - 69.3
-     - R40
+     - R41
 
-In R40 the flat insertion and skew are set by the top's own registers, and
+In R41 the flat insertion and skew are set by the top's own registers, and
 the skew at SS lies 6.2 ps inside its limit. R37 read a flat skew of
 68.9 ps at SS and 51.1 ps at FF.
 
@@ -504,8 +504,8 @@ same cell over wires of the same length, so the window reaches the
 partition pins shifted by the buffer stage and narrowed only by the spread
 between the lane's buffers. The insertion limit of 200 ps counts from the
 die pin, so the top's buffer stage and the partition's tree share it. The
-own clock script on R40's routed and extracted hierarchy gives the figures
-below, worst over the eight lanes. The per-lane table of R40
+own clock script on R41's routed and extracted hierarchy gives the figures
+below, worst over the eight lanes. The per-lane table of R41
 (``runs/lane_table.csv``) reads the same.
 
 .. list-table::
@@ -536,7 +536,7 @@ below, worst over the eight lanes. The per-lane table of R40
 In the partition's own clock check of R37 the capture flops of its two
 lanes sit at a mean of 96.4 and 98.5 ps from the partition pins at SS, so
 the strip buffer and its wires take about 45 to 47 ps of the lane's
-insertion in R40.
+insertion in R41.
 
 5.4 Forwarded transmit clocks
 -----------------------------
@@ -555,8 +555,8 @@ clock path and launch into one arc, so sign-off derates the data late and
 the clock early with no common path to credit. With the faster data buffer
 and the 30 ps setup uncertainty, the ``tx_data`` outputs keep 7.7 ps of
 setup and 8.1 ps of hold at SS and 6.3 ps of setup at FF. These are the
-worst output items of R39's whole run, and R40's final stage reads the same
-in its one-corner reports. The own clock script on R40 gives the figures
+worst output items of R39's whole run, and R41's final stage reads the same
+in its one-corner reports. The own clock script on R41 gives the figures
 below, worst over the eight lanes, without uncertainty.
 
 .. list-table::
@@ -606,7 +606,7 @@ The effect of each reset asserted alone is given below.
 The release of ``core_rst_n`` must reach its synchronizers within one core
 cycle (a 1,000 ps bound in the SDC), and ``hresetn`` is timed as an AHB
 input. ``scan_mode`` bypasses every reset synchronizer. The four-state
-reset simulation of R40's routed netlists finds all 18 output groups known
+reset simulation of R41's routed netlists finds all 18 output groups known
 and released after ``core_rst_n``.
 
 7 Modes
@@ -649,7 +649,7 @@ chain shifts on its own clock pin at 10.0 ns in ``shift`` mode, and
 ``scan_mode`` gates every chain end. The reset synchronizer flops are left
 off the chains. The chains are listed below, as they were traced from each
 ``scan_out`` port back to its ``scan_in`` port through the delivered
-netlists by the R40 hand-off (29 of 29 at the top, 6 of 6 in the
+netlists by the R41 hand-off (29 of 29 at the top, 6 of 6 in the
 partition).
 
 .. list-table::
@@ -676,7 +676,7 @@ partition).
      - 568, in ``u_pairk``
 
 A receive path with the packed stream would change the top's register
-count and with it the lengths of chains 0 to 3. The shift simulation of R40
+count and with it the lengths of chains 0 to 3. The shift simulation of R41
 passes 6 of 6 chains on the partition's routed netlist and 29 of 29 on the
 top's.
 
@@ -734,10 +734,10 @@ The port registers must lie within 50 ps of their clock's mean arrival for
 these budgets to hold. R39's whole run failed the sign-off command's clock
 check at SS, because 3 of the 1,466 ``core_clk`` port registers lay up to
 53.6 ps from the mean, behind a late branch of the register tree. The
-``eco_ports`` stage of R40 swaps the 15 clock buffers above the late port
+``eco_ports`` stage of R41 swaps the 15 clock buffers above the late port
 registers to SLVT, which brings the worst port register to 44.7 ps from the
 mean at SS in the stage's own measure. That measure reads about 3 ps more
-than the check's. The clock check of R40's release run passes 16 of 16
+than the check's. The clock check of R41's release run passes 16 of 16
 items. The ECO stage of R39 delayed no clock pin.
 
 9.2 Constraint files
@@ -758,9 +758,9 @@ In a flat analysis the partitions' registers count in the mean clock
 arrival from which the ``core_clk`` port budgets are counted. They move it
 from 506.2 to 519.0 ps at SS in R39's flat timing, so every ``core_clk``
 input launches about 13 ps later than in the top's own sessions. The
-``eco_ports`` stage of R40 swaps 34 cells of the input-port paths to SLVT
+``eco_ports`` stage of R41 swaps 34 cells of the input-port paths to SLVT
 against an estimate of that reference, 17.3 ps later, which errs on the
-strict side. The own flat timing of R40 in ``func`` reads +11.4 ps of
+strict side. The own flat timing of R41 in ``func`` reads +11.4 ps of
 setup and +20.8 ps of hold at SS, and +15.5 ps of setup and +5.0 ps of hold
 at FF (R39 read -0.5 ps of setup at SS).
 
@@ -834,7 +834,7 @@ netlist of each level with the SPEF of a corner and the SDC of a mode, one
 session for each corner and mode, with the top linked to the partition's
 Liberty view of that corner, and runs ``report_checks``. OpenSTA also reads
 every Liberty view of both levels in one session, KLayout the GDS and
-OpenROAD the LEF. The results of the R40 hand-off are listed below.
+OpenROAD the LEF. The results of the R41 hand-off are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -865,8 +865,8 @@ OpenROAD the LEF. The results of the R40 hand-off are listed below.
        of the die, as the M7 supply straps did in R37. The three SRAM cells
        are empty.
 
-The worst slack that each OpenSTA session of the R40 hand-off read is given
-below. The top's ``func`` figures equal the one-corner reports of R40's
+The worst slack that each OpenSTA session of the R41 hand-off read is given
+below. The top's ``func`` figures equal the one-corner reports of R41's
 final stage, and the top's figures of both modes equal the slack items of
 R39's whole run. In the top's SPEF 36
 drivers have no parasitics, because they drive no load (section 11), and in
@@ -967,7 +967,7 @@ top failed the clock check on the skew of its port registers (section 9.1)
 and the level check, which read a release run of the partition that had
 failed on its bench figures alone. With those figures renewed, the
 partition's release run on R37 ends in SIGNOFF PASS with 28 checks.
-R40's release run had passed 26 checks, among them the RTL comparison,
+R41's release run had passed 26 checks, among them the RTL comparison,
 every slack item, DRC and the clock check, when this datasheet was
 written, and its IR check had not ended. The block is not released, because the
 receive path of this line is the frozen one, the bench run ``x1_stall``
@@ -1010,7 +1010,7 @@ The open items and the limits of the hand-off views are listed below.
        its replay is refused again, and only the partner's replay timer
        (1,500 cycles) recovers the port. ``tl_rx_ready`` stays high, so the
        cause is the receive path above. Sign-off runs seed 1, which passes.
-       The RTL of R40 carries the framer of commit ``d336a4f``, on which
+       The RTL of R41 carries the framer of commit ``d336a4f``, on which
        the run passes at seeds 1 to 20, only because the transmit order
        moved the traffic. The receive path is unchanged.
      - bench run ``replay``, seed 2
@@ -1028,19 +1028,19 @@ The open items and the limits of the hand-off views are listed below.
        arc, so the top's sign-off credits no common clock path inside the
        partition. The ``tx_data`` strip buffers take the SLVT flavour,
        which leaves 7.7 ps of setup and 8.1 ps of hold at SS.
-     - R40
+     - R41
    * - Top GDS outline
      - Shapes of the top's GDS reach 0.009 um below the south edge of the
        die (KLayout's open of the top's GDS). In R37 these were the M7
        supply straps.
-     - R40 hand-off
+     - R41 hand-off
    * - Unloaded clock buffer in the partition
      - The root buffer ``clkbuf_0_core_clk`` drives a net without a load.
-     - R37 hand-off, R40 hand-off
+     - R37 hand-off, R41 hand-off
    * - Top drivers without parasitics
      - 36 drivers of the top's SPEF have no parasitics, because they drive
        no load. These are the inputs ``hwdata[31:16]`` and ``htrans[0]``,
        which the netlist leaves unconnected, 10 output bits of the sequence
        table, the 8 bits of ``ev_tx_timeout`` in replay control and the
        clock buffer ``clkbuf_3_7_0_core_clk_registers_net``.
-     - R40 hand-off
+     - R41 hand-off

@@ -374,8 +374,8 @@ repository when the run was made.
      - 0 (global route)
      - 0 after detailed route; the ECO route stopped on DRT-1231, its retry in one session left 176, and the route in a new session with 5 nets cleared left 0; final stage on ``f9d8159``: +7.7 setup and +8.1 hold at SS, +6.3 setup and +5.0 hold at FF; whole run on ``34e99a2``: 27 checks pass, ``rtl`` among them, ``clocks`` fails on port skew (53.6 ps on 3 of 1,545 port registers) and ``levels`` on a failed partition run; own flat timing -0.5 at SS in ``func``
      - 160,658 cells at synthesis; 25,346.4 um2 routed
-     - ``records/r39_top_rebuild.rst``, ``records/r40_port_eco.rst``
-   * - R40
+     - ``records/r39_top_rebuild.rst``, ``records/r41_port_eco.rst``
+   * - R41
      - murmanite_dll
      - R39's ECO database through the stage ``eco_ports`` (commit ``51806d6``, merged as ``68dd8b7``) and the final stage; partition of R37
      - +11.4 after ``eco_ports`` on its own extraction; final stage +7.7 at SS
@@ -384,4 +384,4 @@ repository when the run was made.
      - 0 (no wire changed)
      - 0 (no wire changed)
      - 15 clock buffers and 34 cells to their SLVT twins
-     - ``records/r40_port_eco.rst``
+     - ``records/r41_port_eco.rst``

@@ -262,6 +262,6 @@ one-corner reports. The whole run on commit ``34e99a2`` passed 27 checks,
 ``rtl`` among them (6 of 6 items in 1,470 s), and failed ``clocks`` on port
 skew (53.6 ps against 50 ps on 3 of 1,545 port registers) and ``levels``.
 The own scripts passed but for flat timing of ``func`` at SS (-0.5 ps).
-Both misses and their fix, the stage ``eco_ports`` of run R40, are in
-record ``r40_port_eco.rst``.
+Both misses and their fix, the stage ``eco_ports`` of run R41, are in
+record ``r41_port_eco.rst``.
 

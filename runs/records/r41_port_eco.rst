@@ -1,12 +1,12 @@
 =====================================================
-R40: port register clocks and port paths, by ECO on R39
+R41: port register clocks and port paths, by ECO on R39
 =====================================================
 
-R40 is the routed top of R39 (record ``r39_top_rebuild.rst``) taken from
+R41 is the routed top of R39 (record ``r39_top_rebuild.rst``) taken from
 its ECO database through a new stage, ``eco_ports``, and the final stage
 again. The stage swaps threshold flavours only, so no wire moved. This
 record gives R39's final stage and whole run, the two misses they showed,
-the stage that mends them, and R40's final stage, whole run and own
+the stage that mends them, and R41's final stage, whole run and own
 scripts.
 
 1 R39: final stage and whole run
@@ -116,7 +116,7 @@ swaps, before its update; the stage's summary (+11.4 ps at SS, +5.0 ps hold
 at FF, as before the stage) is read after it. The -1301.6 ps figure was not
 traced further.
 
-4 R40: final stage
+4 R41: final stage
 ==================
 
 (filled in below)
