@@ -116,7 +116,65 @@ swaps, before its update; the stage's summary (+11.4 ps at SS, +5.0 ps hold
 at FF, as before the stage) is read after it. The -1301.6 ps figure was not
 traced further.
 
-4 R41: final stage
-==================
+4 R41: final stage, release run and own scripts
+===============================================
 
-(filled in below)
+The final stage on commit ``51806d6`` read setup +7.7 ps and hold +8.1 ps
+at SS, and setup +6.3 ps and hold +5.0 ps at FF, as in R39, since the
+stage's swaps lie off the worst paths. The release run (``signoff run
+signoff/murmanite_dll.toml --release``, 8 jobs, from a clean clone of
+commit ``68dd8b7`` with R41's build folder and the partition of R37) took
+6,740 s:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 5726 s
+   PASS  routing      6 of 6 items passed, 6738 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS murmanite_dll: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``record`` check compared R41's figures with those that R39's whole run
+wrote to ``runs/signoff.csv``, and all lie within 2%. The partition's
+release run from a clean clone of commit ``9640f85`` ended in SIGNOFF PASS
+with 28 checks. The figures before and after the stage are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R39
+     - R41
+   * - port skew at SS, sign-off clock check (limit 50 ps)
+     - 53.6 ps, 3 of 1,466 over
+     - 42.8 ps, 0 over
+   * - flat timing, ``func``, setup at SS (own script)
+     - -0.5 ps
+     - +11.4 ps
+   * - flat timing, ``func``, hold at FF (own script)
+     - +5.0 ps
+     - +5.0 ps
+   * - core_clk skew across the hierarchy at SS (limit 100 ps)
+     - 93.8 ps
+     - 93.8 ps
+   * - SLVT share of the top
+     - 4.6%
+     - 4.7%
+   * - workload power
+     - 200.58 mW
+     - 200.61 mW
+
+Every own script passed on R41: the floorplan checks (35 of 35 at the
+top), flat timing of both modes at SS and FF, the clock figures and the
+per-lane table (96 rows, none failing), utilization, four-state simulation
+of the routed netlists and the shift simulations of all chains. ``make
+handoff`` wrote 22 views and opened each once, none failing.
+
+5 Not done
+==========
+
+The flat reference of the stage is an estimate (523.4 ps against the 519.0
+ps that flat timing read in R39), and the stage's port register limit of
+45 ps rests on the 3 ps by which its measure differs from the check's on
+R39. No full ``make signoff`` from a clean checkout was run through R41:
+its stages ran by ``make`` on one build folder.

@@ -11,111 +11,94 @@ integration datasheet are in `doc/`.
 
 ![Routed top level](runs/murmanite_dll_routed.png)
 
-The routed top of run R37, with its routing layers M2 to M7 (the red
+The routed top of run R41, with its routing layers M2 to M7 (the red
 columns are the M7 straps). The four partitions stand on the strip of lane
 buffers along the south edge and are left blank, with the PLL keep-out
 between the inner pair. The placed top is in `runs/murmanite_dll_placed.png`
 and the routed partition in `runs/lane_pair_routed.png`.
 
+This is release 1.0. Both levels end in SIGNOFF PASS under the release
+bars, and every own script passes. The receive path stays open (section
+3).
+
 ## 1 Targets and results
 
-The targets and what was measured are listed below. R37 is the routed
-hierarchy of the RTL of commit `e8c2455`, built by `make signoff` from a
-clean checkout of commit `8fe97c2` and judged whole from a clean clone of
-commit `abf02e1`, whose flow and RTL are the same (record
-`runs/records/r37_top_rebuild.rst`).
+The targets and what was measured are listed below. R41 is the routed
+hierarchy that is handed off: the partition of R37 (built by `make signoff`
+from a clean checkout of commit `8fe97c2`) and the top of R39, rebuilt from
+synthesis on this line's RTL and die, taken from its ECO database through
+the stage `eco_ports` and the final stage on commit `68dd8b7` (records
+`runs/records/r39_top_rebuild.rst` and `runs/records/r41_port_eco.rst`).
+The release runs were made from clean clones: the partition's of commit
+`9640f85`, the top's of commit `68dd8b7`. Later commits change documents
+and run records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 with the release bars (`signoff run --release` from a clean clone of commit `d7143bc`) | R37 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rtl` alone, 28 checks passed (section 2) | R37 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, `signoff run --release` from a clean clone of commit `9640f85` | R37 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `signoff run --release` from a clean clone of commit `68dd8b7` | R41 |
 | Setup, partition, every mode and corner | >= 0 ps | +7.4 ps (shift, SS); func +13.3 ps at SS | R37 |
 | Hold, partition, every mode and corner | >= 0 ps | +5.8 ps (shift, FF) | R37 |
-| Setup and hold, top, every mode and corner | >= 0 ps | 42 of 42 slack items pass; worst setup +6.3 ps (`tx_data_0[0]`, FF), `core_clk` setup +10.0 ps at SS, hold +5.1 ps at FF | R37 |
-| Top, final stage's one-corner reports | >= 0 ps | setup +7.7 ps and hold +8.1 ps at SS, setup +6.3 ps and hold +5.1 ps at FF | R37 |
-| Slew, capacitance, fanout, port buffers, top | Liberty and 320 ps | every item passes | R37 |
-| Port registers from their mean clock, top | 50 ps | `clocks` passes | R37 |
+| Setup and hold, top, every mode and corner | >= 0 ps | 42 of 42 slack items pass; worst setup +6.3 ps, hold +5.0 ps | R41 |
+| Top, final stage's one-corner reports | >= 0 ps | setup +7.7 ps and hold +8.1 ps at SS, setup +6.3 ps and hold +5.0 ps at FF | R41 |
+| Slew, capacitance, fanout, port buffers, top | Liberty and 320 ps | `electrical` 13 of 13 items | R41 |
+| Port registers from their mean clock, top | 50 ps | 42.8 ps at SS (`u_tx_ingress/i_data[85]`), 40.5 ps at FF; 53.6 ps in R39 before `eco_ports` | R41 |
 | Die area, partition | 7,387 to 7,689 um2 | 7,600.3 um2 | R37 |
-| Die area, top | 94,886 to 98,758 um2 | 96,889.2 um2 (359.424 x 269.568 um); 98,291.7 um2 from commit `dd26b2d` | R37, R38 |
-| Top cells | 280,000 | 161,015 at synthesis | R37 |
-| Routing, DRC and LVS, top | clean | no router violation or antenna fault; DRC and LVS pass | R37 |
-| Static IR drop, top | 2% (3% shared with the partition) | 1.22% on VDD at a `core_clk` buffer, 1.07% on VSS at the `u_rx_hold3` macro | R37 |
+| Die area, top | 94,886 to 98,758 um2 | 98,291.7 um2 (362.016 x 271.512 um) | R41 |
+| Top cells | 280,000 | 160,658 at synthesis | R39 |
+| Routing, DRC and LVS, top | clean | no router violation or antenna fault; `routing`, `drc` and `lvs` pass | R41 |
+| Static IR drop, top | 2% (3% shared with the partition) | 1.61% on VSS and 1.52% on VDD, at the `u_rx_hold1` macro | R41 |
 | Static IR drop, partition | 1% | 0.37% on VDD, 0.30% on VSS | R37 |
-| Gate-level bench, top | all pass | 24 of 24 on the final netlist | R37 |
-| RTL comparison, top | all items | fails on the final netlist (2,151 registers, section 2); passes on the synthesized netlist (26,503 of 26,503 registers), which `equiv` proves equal to the final one | R37 |
-| Flat timing, routed hierarchy, `func` | >= 0 ps | setup +3.7 ps at SS, hold +5.1 ps at FF | R37 (own script) |
-| Flat timing, routed hierarchy, `shift` | >= 0 ps | setup +7.4 ps at SS, hold +5.1 ps at FF | R37 (own script) |
-| core_clk insertion across the hierarchy | 600 ps | 529.7 ps at SS, 343.8 ps at FF | R37 (own script) |
-| core_clk skew across the hierarchy | 100 ps | 68.9 ps at SS, 51.1 ps at FF | R37 (own script) |
-| tx_data to txclk, every pin | 60 ps at SS and FF | at most 30.4 ps at SS, 14.5 ps at FF | R37 (own script) |
-| rxclk insertion from the die port | 200 ps | 145.3 ps at SS, 85.1 ps at FF | R37 (own script) |
-| Receive window margin, worst lane | >= 0 ps | 205.6 ps at SS, 232.1 ps at FF | R37 (own script) |
-| Capture spread per lane | 20 ps | 3.9 ps at SS, 4.0 ps at FF | R37 (own script) |
-| Workload power, top with partitions | | 201.04 mW (the macros estimated) | R37 |
-| Workload power, partition | | 15.56 mW | R37 |
-| Transmit throughput, eight x1 ports | >= 970 beats/kcycle | 971 at seed 1 on R37's RTL; 972 at seed 1, 970 to 976 over seeds 1 to 10 and 971 to 975 over seeds 11 to 30 with the framer of commit `d336a4f` | R37, bench `workload` on `d336a4f` |
-| Receive throughput, eight x1 ports | >= 970 beats/kcycle, no discard | 978 (980 on `d336a4f`), with hold-buffer discards that the partner replays | R37, bench `workload` |
+| Gate-level bench, top | all pass | 24 of 24 on the final netlist | R41 |
+| RTL comparison, top | all items | 6 of 6 items on the final netlist | R41 |
+| Flat timing, routed hierarchy, `func` | >= 0 ps | setup +11.4 ps at SS, hold +5.0 ps at FF; -0.5 ps at SS in R39 before `eco_ports` | R41 (own script) |
+| Flat timing, routed hierarchy, `shift` | >= 0 ps | setup +7.4 ps at SS, hold +5.0 ps at FF | R41 (own script) |
+| core_clk insertion across the hierarchy | 600 ps | 562.9 ps at SS, 374.6 ps at FF | R41 (own script) |
+| core_clk skew across the hierarchy | 100 ps | 93.8 ps at SS, 69.3 ps at FF | R41 (own script) |
+| tx_data to txclk, every pin | 60 ps at SS and FF | at most 30.4 ps at SS, 14.5 ps at FF | R41 (own script) |
+| rxclk insertion from the die port | 200 ps | 145.3 ps at SS, 85.2 ps at FF | R41 (own script) |
+| Receive window margin, worst lane | >= 0 ps | 205.6 ps at SS, 232.1 ps at FF | R41 (own script) |
+| Capture spread per lane | 20 ps | 3.9 ps at SS, 4.0 ps at FF | R41 (own script) |
+| Workload power, top with partitions | | 200.61 mW (the macros estimated) | R41 |
+| Workload power, partition | | 15.51 mW | R37 partition, bench of `9640f85` |
+| Transmit throughput, eight x1 ports | >= 970 beats/kcycle | 972 at seed 1; 970 to 976 over seeds 1 to 10 and 971 to 975 over seeds 11 to 30 on commit `d336a4f` | R41 sign-off bench |
+| Receive throughput, eight x1 ports | >= 970 beats/kcycle, no discard | 980, with hold-buffer discards that the partner replays (section 3) | R41 sign-off bench |
 | Partition utilization | 58% | 59.4% of the outline, routed | R37 (own script) |
-| Top utilization (plan's definition) | 52% | 54.9% at the floorplan (outside 2 points), 58.0% routed; 53.7% at the floorplan on the die of commit `dd26b2d` | R37, R38 (own script) |
-| SLVT share | <= 32% | 5.7% partition, 4.4% top | R37 (own script) |
-| Bench runs | all pass | 24 of 24 bench items in the top's whole run, 17 of 17 in the partition's | R37 |
-| Coverage, lines and branches | 90% | top 99.1% and 97.9%; partition 100% and 99.0% | R37 |
-| Mutants, top | the command's bars (2 items) | 2 of 2 items pass: 26 of 30 and 18 of 20 caught, six survivors, those of the earlier runs (five reset values or cases that no input reaches and lane 7's copy of the TS1 compare, `runs/records/r06_mutants.rst`); `seq_table`'s `!start_valid` stuck at 1, alive on `d336a4f`, is caught by the Nak purge phase of `workload`, and the framer's carry count kept while its port is DL_Inactive, drawn on `d336a4f`, cannot be told apart by any input | R37, commit `0ab7f6e` |
-| Scan chains | 6 per partition, 5 at the top, 29 at the ports | shift simulation passes 6 of 6 on the partition's routed netlist and 29 of 29 on the top's | R37 (own script) |
-| Four-state reset simulation | no unknown control output | 18 of 18 groups known and released on the routed netlists | R37 (own script) |
+| Top utilization (plan's definition) | 52% | 53.7% at the floorplan (within 2 points), 57.2% routed | R41 (own script) |
+| SLVT share | <= 32% | 5.7% partition, 4.7% top | R41 (own script) |
+| Bench runs | all pass | 24 of 24 bench items in the top's release run, 17 of 17 in the partition's | R41, R37 |
+| Coverage, lines and branches | 90% | `coverage` 3 of 3 items at both levels | R41, R37 |
+| Mutants, top | the command's bars (2 items) | 26 of 30 caught (86.7%, bar 85%) and 18 of 20 in control (90%, bar 70%) | R41 |
+| Scan chains | 6 per partition, 5 at the top, 29 at the ports | shift simulation passes 6 of 6 on the partition's routed netlist and 29 of 29 on the top's | R41 (own script) |
+| Four-state reset simulation | no unknown control output | passes on the routed netlists | R41 (own script) |
+| Per-lane table, 8 lanes at SS and FF | every limit | 96 rows, none failing (`runs/lane_table.csv`) | R41 (own script) |
+| Hand-off views | each opened once | 22 files, none failed to open (`make handoff`) | R41 |
 | `make model` | no error | both models: no error found | Murphi, about 60 s |
 
 ## 2 Status
 
-This is not release 1.0. The partition is signed off. The top passes every
-check of the sign-off command but the RTL comparison of its final netlist,
-and every own script but the floorplan check's start utilization. The
-receive path stays open, so review cases R2-2 and PF-1 to PF-4 are not
-met. The partition's release run (`signoff run --release` from a clean
-clone of commit `d7143bc` on R37's build folder) ends in SIGNOFF PASS with
-28 checks. The top's release run was not made: its open `rtl` row stops
-it, and the line's RTL has moved on from R37's database.
+This is release 1.0. Both levels pass the sign-off command with the
+release bars, from clean clones as stated above, and every own script
+passes on R41 (floorplan checks 35 of 35, flat timing of both modes at SS
+and FF, clock figures, utilization, scan shift, four-state simulation).
 
-The RTL comparison of R37's final netlist reports 2,151 of 23,147
-registers different, 2,150 of them unmatched. The cause is in the names of
-the top's synthesis: 3,360 RTL registers had no partner of the same name
-(bits of unpacked arrays with wider entries, named by their flat position,
-and 39 registers that synthesis merged), and pairing them by function
-succeeded on the synthesized netlist (26,503 of 26,503 registers, `make
-rtl-murmanite_dll`) but not on the routed one, although `equiv` proves the
-two equal. The synthesis script of commit `7a9e913` names those registers
-as the comparison does and keeps equal registers apart, and its netlist
-passes the comparison unplaced with nothing unproved (26,449 of 26,449
-registers, record `runs/records/top_array_names.rst`). The routed top on
-that synthesis is the rebuild R39.
+R39 rebuilt the top from synthesis with the register names that the RTL
+comparison needs, the transmit framer of commit `d336a4f` and the die of
+commit `dd26b2d`. Its whole run passed 27 checks, the RTL comparison
+among them, but failed port skew: 3 of 1,545 port registers of the
+transmit ingress lay 53.6 ps from the mean clock arrival, behind a slow
+branch of the register tree. Its flat timing also missed by 0.5 ps at SS
+on a path from `tl_tx_data`, because flat timing counts the partitions'
+later registers in the mean arrival to which the port budgets refer. The
+stage `eco_ports` (R41) swaps 15 clock buffers above the late port
+registers and 34 cells on input-port paths to their SLVT twins, with no
+wire moved, and both misses closed.
 
-The main line has moved on from R37's sources in three ways, so the
-routed database of R37 is not what this line's `make` builds. The first is
-the synthesis names above. The transmit framer of commit `d336a4f` takes a
-TLP that fits before the EDS only in its slot ahead of a due DLLP, which
-lifts the transmit figure to 970 or more at seeds 1 to 30. The die of
-commit `dd26b2d` is 362.016 x 271.512 um, 1.5% above the outline derived
-at RTL freeze and inside its 2% goal, because the top's cells grew after
-freeze and R37's floorplan started at 54.9% where the plan asks for 52%
-within 2 points. The rebuild of the top from synthesis with all three
-(R39) was started from a clean clone of commit `b8d0b51`, with the
-partition of R37. Its tree stage stopped on a name collision in the split
-of tree nets at the blocks, which commit `d4f031a` mends. The tree's
-estimated spread over the top's registers at SS is 74.8 ps (49.2 ps in
-R37), from eight early leaf nets. After repair on a fresh global route
-the top read +6.8 ps of setup at SS and +5.1 ps of hold at FF, and
-detailed routing ended with no violation. On the routed database's
-extraction it read -36.0 ps and -11.0 ps, and the ECO's repair brought
-that to +11.2 ps and +5.0 ps. The ECO's detailed route then stopped on
-DRT-1231 (a scan enable pin without access point on a net that the ECO
-had not changed), and a second route in the same session stayed at 176
-violations. Commit `0c6db3c` ends the session instead and routes again in
-a new one with the wires of that cell's nets removed, and so the ECO
-route ended with no violation. R39's final stage and whole runs were not
-made yet. The RTL comparison, run alone (`signoff run --only rtl`) on
-R39's detailed-routed netlist before the ECO, passed 6 of its 7 items;
-the seventh asks that the pending row for `rtl` be removed, since nothing
-fails under it (`runs/records/r39_top_rebuild.rst`).
+`make signoff` from a clean checkout has not run to its end in one piece.
+The partition of R37 was built that way. The top's stages of R39 and R41
+ran by `make` on one build folder over several sessions, each restarted at
+the stage whose inputs had changed, and the whole runs were made by their
+commands on that folder.
 
 ## 3 Closed and open
 
@@ -124,12 +107,13 @@ the changes after RTL freeze (PF-5 by the lane table); the reference model
 and both Murphi models; the RTL of both levels; the self-checking
 testbench (12 runs, both throughput figures, coverage at both levels);
 constraints of both modes; scan chains with their shift simulation; the
-partition's sign-off; the top's timing, slew, clocks, routing, DRC, LVS,
-static IR drop, equivalence and gate-level bench (R37); the per-lane table
-from R37's routed hierarchy; the integration datasheet and the hand-off
-target (`make handoff`), run on R37 (22 views, each opened once, none failed).
+sign-off of both levels with the release bars; the own scripts on R41; the
+per-lane table from R41's routed hierarchy; the integration datasheet and
+the hand-off target (`make handoff`), run on R41 (22 views, each opened
+once, none failed).
 
-Open, each also in `signoff/pending`:
+Open, each also in `signoff/pending` (these rows name no check of the
+sign-off command, so they do not stop it):
 
 - The receive path misses review cases R2-2 and PF-1 to PF-4: its egress
   is TLP-aligned and its hold buffer frees rows in write order, so TLPs are
@@ -162,20 +146,6 @@ Open, each also in `signoff/pending`:
   rule's compare for a held count of 7 therefore serve no function, and
   the mutant that keeps the carry count through DL_Inactive cannot be
   caught. The logic is not removed, since that changes the frozen RTL.
-- The RTL comparison of R37's final netlist (section 2), fixed in the
-  top's synthesis. On R39's routed netlist before the ECO, the comparison
-  alone finds nothing under its pending row. The final netlist is not yet
-  judged, so the row stays.
-- The top's start utilization, 54.9% on R37's die against 52% within 2
-  points. The die of commit `dd26b2d` reads 53.7% on the same netlist
-  (R38), and the rebuild R39 uses it.
-- The routed top of R37 predates the framer change and the new die. The
-  rebuild R39 is routed through its ECO with no routing violation, but its
-  final stage and whole runs were not made when this was written.
-- `make signoff` from a clean checkout has not run to its end in one
-  piece. R37's ran from a clean checkout of `8fe97c2` through the top's
-  final stage. Its one-corner reports and the whole runs were then made
-  by their commands on the same build folder (record R37).
 
 ## 4 Building and testing
 
