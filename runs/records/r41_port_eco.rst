@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 R41: port register clocks and port paths, by ECO on R39
-=====================================================
+=======================================================
 
 R41 is the routed top of R39 (record ``r39_top_rebuild.rst``) taken from
 its ECO database through a new stage, ``eco_ports``, and the final stage
