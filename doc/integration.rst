@@ -74,7 +74,7 @@ datasheet, and they are listed below.
        current. The views of both levels (22 files in the manifest, none
        failed to open, the top's GDS opened with a warning), the floorplan
        reports and the 6 and 29 scan chains traced in each netlist, in
-       796 s.
+       812 s.
 
 2 Outline and placement
 =======================
