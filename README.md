@@ -96,7 +96,7 @@ wire moved, and both misses closed.
 
 `make signoff` from a clean checkout has not run to its end in one piece.
 The partition of R37 was built that way. The top's stages of R39 and R41
-ran by `make` on one build folder over several sessions, each restarted at
+ran by `make` on one build folder in several runs, each restarted at
 the stage whose inputs had changed, and the whole runs were made by their
 commands on that folder.
 
