@@ -335,6 +335,22 @@ then stays exact at the reset value of 370 and at every value above 28,
 and a port can send up to 28 more TS2 blocks before its SDS. An exit waits
 for the lead, and so does a SKP when SKP_INTERVAL is 28 or less.
 
+Each port holds two marks. At an interval of 28 blocks or less a second
+SKP mark is pending in nearly every block, so a SKP also waits while a port
+in a stream must leave it, and the exit takes the first mark entry that
+frees. The exit request is held until the exit is decided, even if the port
+has trained back to SDS by then.
+
+A port in detect (disabled, or outside the port configuration) has its lane
+buffers held in reset by the partition, and the schedule clears the port's
+stream state and lane buffer model while it stays there. Nothing decided
+before a disable or a PORT_MODE change is therefore carried into the next
+training. A stream start that is decided but not yet sent when the port
+returns to TS1 is dropped before its SDS. Up to two beats of IDL may
+already be written for it, and these stay in the lane buffers and lead the
+next stream. Every return to TS1 begins with an EIEOS, unless no TS has
+followed the last EIEOS.
+
 New TLPs go from the sequencer and ``tx_lcrc`` straight to the framer and are
 written to the retry buffer at the same time. The retry buffer is read only
 for a replay.

@@ -87,6 +87,7 @@ module tx_block_schedule
   logic                 skp_hold;
   logic                 skp_decide;
   logic                 skp_far;
+  logic                 skp_short;
   logic [LOOKAHEAD-1:0] skp_line;
   logic                 skp_now;
 
@@ -117,9 +118,11 @@ module tx_block_schedule
   // The count moves only on a block, so the flag is current at the next one.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      skp_far <= 1'b0;
+      skp_far   <= 1'b0;
+      skp_short <= 1'b0;
     end else begin
-      skp_far <= (cfg_skp_interval <= 10'(LOOKAHEAD)) || (skp_count >= 10'(LOOKAHEAD));
+      skp_far   <= (cfg_skp_interval <= 10'(LOOKAHEAD)) || (skp_count >= 10'(LOOKAHEAD));
+      skp_short <= (cfg_skp_interval <= 10'(LOOKAHEAD));
     end
   end
 
@@ -159,12 +162,36 @@ module tx_block_schedule
   logic [7:0]  mark_push;
   logic [7:0]  mark_pop;
   logic [7:0]  lead_short;
+  logic [7:0]  leave_stream;
+  logic [7:0]  port_down;
+  logic [7:0]  enter_cancel;
+  logic [7:0]  training_restart;
+  logic [7:0]  eieos_now;
 
+  // A port in detect has its lanes held in reset, so its stream state and
+  // lane buffer model are cleared with them. A start that is decided but
+  // not yet sent when the port returns to training is dropped before its
+  // SDS. The beats already written for it stay in the lane buffer and lead
+  // the next stream as IDL.
+  // Beats sent just before a disable reach the lanes inside their reset only
+  // if the port stays in detect for 5 cycles or more. Clearing and setting
+  // LINK_ENABLE takes two register writes, which is far longer.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      enter_ok[p]   = (p < int'(ports)) && !lt_l0[p] && (lt_tx_os[p] == OS_NONE) && (last_os[p] == OS_TS2);
-      exit_ok[p]    = !lt_l0[p] && (lt_tx_os[p] != OS_NONE);
-      change_now[p] = block_next && change_pending[p] && (change_block[p] == block_new);
+      enter_ok[p]         = (p < int'(ports)) && !lt_l0[p] && (lt_tx_os[p] == OS_NONE) && (last_os[p] == OS_TS2);
+      exit_ok[p]          = !lt_l0[p] && (lt_tx_os[p] != OS_NONE);
+      port_down[p]        = (lt_tx_os[p] == OS_EIOS);
+      enter_cancel[p]     = change_pending[p] && change_enter[p] && exit_ok[p];
+      training_restart[p] = (lt_tx_os[p] == OS_TS1) && (last_os[p] != OS_TS1);
+      change_now[p]       = block_next && change_pending[p] && (change_block[p] == block_new) && !enter_cancel[p];
+    end
+  end
+
+  // An EIEOS opens every new training, unless no TS has followed the last
+  // one yet.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      eieos_now[p] = eieos_due[p] || (training_restart[p] && (ts_count[p] != 5'd0));
     end
   end
 
@@ -177,13 +204,16 @@ module tx_block_schedule
   end
 
   // decisions for the block LOOKAHEAD blocks ahead
-  assign skp_hold = |(stream_decided & (~data_enough | later_valid | lead_short));
+  // At an interval of LOOKAHEAD blocks or less a SKP mark is pending in
+  // nearly every block, so a SKP also waits while a port must leave its
+  // stream. Its exit then takes the mark entry that frees first.
+  assign skp_hold = |(stream_decided & (~data_enough | later_valid | lead_short | (leave_stream & {8{skp_short}})));
 
   // An exit mark must fall on a beat boundary, so no word is left in a lane
   // buffer behind it.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      decide_exit[p]  = block_next && !skp_decide && stream_decided[p] && exit_ok[p] && !change_pending[p]
+      decide_exit[p]  = block_next && !skp_decide && stream_decided[p] && leave_stream[p] && !change_pending[p]
                      && data_enough[p] && !later_valid[p] && !lead_short[p] && (sched_dw[p][2:0] == 3'd0);
       decide_enter[p] = block_next && !skp_decide && !stream_decided[p] && enter_ok[p] && !change_pending[p]
                      && !mark_valid[p] && skp_far;
@@ -192,11 +222,22 @@ module tx_block_schedule
     end
   end
 
+  // exit request, held until the exit is decided even if the port trains
+  // back to SDS meanwhile
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n || port_down[p] || enter_cancel[p] || decide_exit[p]) begin
+        leave_stream[p] <= 1'b0;
+      end else if (stream_decided[p] && exit_ok[p]) begin
+        leave_stream[p] <= 1'b1;
+      end
+    end
+  end
+
   // send decision for the slot three cycles ahead
   // Beats are sent only from the decision to start a data stream to the end
-  // mark of that stream, so a lane buffer is empty whenever its port trains.
-  // The partition resets a disabled lane's buffer, and this keeps the model
-  // right without knowing lane_enable.
+  // mark of that stream, so a lane buffer holds nothing but IDL while its
+  // port trains.
   // Every port's decision is formed in parallel and the slot's port picks
   // one, so the per-port updates see only their own decision.
   logic [7:0]  port_send;
@@ -236,7 +277,7 @@ module tx_block_schedule
     for (int p = 0; p < 8; p++) begin
       logic [11:0] lead;
       lead = sched_distance[p] - written_step[p];
-      if (!rst_n) begin
+      if (!rst_n || port_down[p]) begin
         lead_short[p] <= 1'b1;
       end else begin
         lead_short[p] <= lead[11] || (lead < MARK_LEAD);
@@ -261,7 +302,7 @@ module tx_block_schedule
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       lane_drain[p] = data_block[p] && (frame_cycle != 7'd64) && (fill[p] != 5'd0);
-      if (!rst_n) begin
+      if (!rst_n || port_down[p]) begin
         fill_next[p]         = 5'd0;
         stream_write_next[p] = 1'b0;
       end else begin
@@ -272,7 +313,7 @@ module tx_block_schedule
         // written stream, from the start decision to the exit mark
         if (decide_enter[p]) begin
           stream_write_next[p] = 1'b1;
-        end else if (mark_pop[p] && mark_exit[p]) begin
+        end else if (enter_cancel[p] || (mark_pop[p] && mark_exit[p])) begin
           stream_write_next[p] = 1'b0;
         end else begin
           stream_write_next[p] = stream_write[p];
@@ -295,6 +336,15 @@ module tx_block_schedule
     for (int p = 0; p < 8; p++) begin
       fill[p]         <= fill_next[p];
       stream_write[p] <= stream_write_next[p];
+    end
+  end
+
+  // words held in a port's lane buffers, as stream DWs
+  logic [11:0] buffered_dw [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      buffered_dw[p] = {7'd0, fill[p]} << (2'd3 - port_mode);
     end
   end
 
@@ -376,6 +426,22 @@ module tx_block_schedule
           data_since_os[p]  <= 2'd0;
         end
 
+        // dropped start, counted from the words left in the lane buffer
+        if (enter_cancel[p]) begin
+          stream_decided[p] <= 1'b0;
+          change_pending[p] <= 1'b0;
+          mark_valid[p]     <= 1'b0;
+          later_valid[p]    <= 1'b0;
+          data_since_os[p]  <= 2'd0;
+          sched_dw[p]       <= 12'd0;
+          written_dw[p]     <= buffered_dw[p] + written_step[p];
+        end
+
+        if (training_restart[p]) begin
+          eieos_due[p] <= eieos_now[p];
+          ts_count[p]  <= 5'd0;
+        end
+
         if (block_next) begin
 
           // type of the block that starts now
@@ -390,14 +456,14 @@ module tx_block_schedule
             block_type[p] <= OS_SDS;
             data_block[p] <= 1'b0;
             eieos_due[p]  <= 1'b1;
-          end else if (in_stream[p] && !change_now[p]) begin
+          end else if (in_stream[p] && !change_now[p] && !port_down[p]) begin
             block_type[p] <= OS_NONE;
             data_block[p] <= 1'b1;
             eieos_due[p]  <= 1'b1;
           end else begin
             data_block[p] <= 1'b0;
             if ((training_type(lt_tx_os[p], last_os[p]) == OS_TS1) || (training_type(lt_tx_os[p], last_os[p]) == OS_TS2)) begin
-              if (eieos_due[p]) begin
+              if (eieos_now[p]) begin
                 block_type[p] <= OS_EIEOS;
                 eieos_due[p]  <= 1'b0;
                 ts_count[p]   <= 5'd0;
@@ -413,6 +479,21 @@ module tx_block_schedule
               ts_count[p]   <= 5'd0;
             end
           end
+        end
+
+        // stream state of a port in detect
+        // The block type still changes only at a block boundary, so the
+        // lanes see no ordered set cut short before their reset.
+        if (port_down[p]) begin
+          stream_decided[p] <= 1'b0;
+          in_stream[p]      <= 1'b0;
+          data_block[p]     <= 1'b0;
+          change_pending[p] <= 1'b0;
+          mark_valid[p]     <= 1'b0;
+          later_valid[p]    <= 1'b0;
+          data_since_os[p]  <= 2'd0;
+          sched_dw[p]       <= 12'd0;
+          written_dw[p]     <= 12'd0;
         end
       end
     end
