@@ -351,8 +351,10 @@ module replay_control
   // A Nak that arrives while a replay is being sent is kept and answered by
   // a new replay as soon as that one ends, because the partner drops every
   // TLP after the one it rejected. Out of L0 the timer is held and cannot
-  // expire, a replay waits in the drain, and a replay cut by the exit from
-  // L0 goes back to the drain and starts again from the oldest TLP.
+  // expire, and a port with unacknowledged TLPs waits in the drain, whether
+  // it was idle or replaying, so that it replays from the oldest of them
+  // once back in L0. The partner may have lost the tail of the old stream,
+  // and its Nak for a cut TLP is lost with the receive stream.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       unacked[p]      = (free_ptr[p] != sent_ptr[p]);
@@ -497,7 +499,7 @@ module replay_control
       end else begin
         case (state[p])
           REPLAY_IDLE: begin
-            if (start_replay[p]) begin
+            if (start_replay[p] || (!lt_l0[p] && unacked[p])) begin
               state_next[p] = REPLAY_DRAIN;
             end
           end
