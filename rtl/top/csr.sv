@@ -35,18 +35,18 @@ module csr
   input  logic [7:0]        lane_err_fifo,
   input  logic [7:0]        lane_err_desk,
 
-  // events, one bit per port
-  input  logic [7:0]        ev_rx_bad_lcrc,
-  input  logic [7:0]        ev_rx_dup,
+  // events, a bit or a count per port
+  input  logic [7:0][1:0]   ev_rx_bad_lcrc,
+  input  logic [7:0][1:0]   ev_rx_dup,
   input  logic [7:0]        ev_rx_nak_sent,
   input  logic [7:0]        ev_tx_nak_rcvd,
   input  logic [7:0]        ev_tx_replay,
   input  logic [7:0]        ev_tx_replay_rollover,
-  input  logic [7:0]        ev_rx_bad_dllp,
+  input  logic [7:0][2:0]   ev_rx_bad_dllp,
   input  logic [7:0]        ev_tx_proto_err,
-  input  logic [7:0]        ev_rx_hold_full,
-  input  logic [7:0]        ev_rx_malformed,
-  input  logic [7:0]        ev_rx_nullified
+  input  logic [7:0][1:0]   ev_rx_hold_full,
+  input  logic [7:0][1:0]   ev_rx_malformed,
+  input  logic [7:0][1:0]   ev_rx_nullified
 );
 
   // --------------------------------------------------------------------------
@@ -139,29 +139,36 @@ module csr
   // Event counters
   // --------------------------------------------------------------------------
 
-  // The pulses come from across the spine, so they are registered first.
-  logic [63:0]     count_event;
-  logic [7:0]      hold_full_event;
-  logic [7:0]      malformed_event;
-  logic [7:0]      nullified_event;
-  logic [7:0]      sync_event;
-  logic [7:0]      fifo_event;
-  logic [7:0]      desk_event;
+  // The events come from across the spine, so they are registered first.
+  // A receive beat can carry two TLP verdicts and four DLLPs, so those
+  // events arrive as counts.
+  logic [63:0][2:0] count_event;
+  logic [7:0][1:0]  hold_full_event;
+  logic [7:0][1:0]  malformed_event;
+  logic [7:0][1:0]  nullified_event;
+  logic [7:0]       sync_event;
+  logic [7:0]       fifo_event;
+  logic [7:0]       desk_event;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count_event     <= '0;
-      hold_full_event <= 8'd0;
-      malformed_event <= 8'd0;
-      nullified_event <= 8'd0;
+      hold_full_event <= '0;
+      malformed_event <= '0;
+      nullified_event <= '0;
       sync_event      <= 8'd0;
       fifo_event      <= 8'd0;
       desk_event      <= 8'd0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        count_event[8*p +: 8] <= {ev_tx_proto_err[p], ev_rx_bad_dllp[p], ev_tx_replay_rollover[p],
-                                  ev_tx_replay[p], ev_tx_nak_rcvd[p], ev_rx_nak_sent[p],
-                                  ev_rx_dup[p], ev_rx_bad_lcrc[p]};
+        count_event[8*p+0] <= 3'(ev_rx_bad_lcrc[p]);
+        count_event[8*p+1] <= 3'(ev_rx_dup[p]);
+        count_event[8*p+2] <= 3'(ev_rx_nak_sent[p]);
+        count_event[8*p+3] <= 3'(ev_tx_nak_rcvd[p]);
+        count_event[8*p+4] <= 3'(ev_tx_replay[p]);
+        count_event[8*p+5] <= 3'(ev_tx_replay_rollover[p]);
+        count_event[8*p+6] <= ev_rx_bad_dllp[p];
+        count_event[8*p+7] <= 3'(ev_tx_proto_err[p]);
       end
       hold_full_event <= ev_rx_hold_full;
       malformed_event <= ev_rx_malformed;
@@ -178,13 +185,15 @@ module csr
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 64; i++) begin
-      logic clear;
+      logic        clear;
+      logic [16:0] sum;
 
       clear = write && in_count && (reg_addr[5:0] == 6'(i));
+      sum = {1'b0, port_counter[16*i +: 16]} + 17'(count_event[i]);
       if (!rst_n || clear) begin
         port_counter[16*i +: 16] <= 16'd0;
-      end else if (count_event[i] && (port_counter[16*i +: 16] != 16'hFFFF)) begin
-        port_counter[16*i +: 16] <= port_counter[16*i +: 16] + 16'd1;
+      end else if (count_event[i] != 3'd0) begin
+        port_counter[16*i +: 16] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
   end
@@ -196,18 +205,18 @@ module csr
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       logic        clear;
+      logic [16:0] full_sum;
       logic [16:0] bad_sum;
 
-      clear   = write && in_discard && (word == 3'(p));
-      bad_sum = {1'b0, bad_tlp_count[p]} + {16'd0, malformed_event[p]} + {16'd0, nullified_event[p]};
+      clear    = write && in_discard && (word == 3'(p));
+      full_sum = {1'b0, hold_full_count[p]} + 17'(hold_full_event[p]);
+      bad_sum  = {1'b0, bad_tlp_count[p]} + 17'(malformed_event[p]) + 17'(nullified_event[p]);
       if (!rst_n || clear) begin
         hold_full_count[p] <= 16'd0;
         bad_tlp_count[p]   <= 16'd0;
       end else begin
-        if (hold_full_event[p] && (hold_full_count[p] != 16'hFFFF)) begin
-          hold_full_count[p] <= hold_full_count[p] + 16'd1;
-        end
-        bad_tlp_count[p] <= bad_sum[16] ? 16'hFFFF : bad_sum[15:0];
+        hold_full_count[p] <= full_sum[16] ? 16'hFFFF : full_sum[15:0];
+        bad_tlp_count[p]   <= bad_sum[16] ? 16'hFFFF : bad_sum[15:0];
       end
     end
   end

@@ -37,7 +37,7 @@ module dllp_rx
   output logic [7:0]       tl_tx_fc_hdr,
   output logic [11:0]      tl_tx_fc_data,
 
-  output logic [7:0]       ev_rx_bad_dllp
+  output logic [7:0][2:0]  ev_rx_bad_dllp
 );
 
   // ==========================================================================
@@ -126,7 +126,7 @@ module dllp_rx
     end else begin
       dl_acknak_valid <= acknak_seen;
       ev_rx_bad_dllp <= '0;
-      ev_rx_bad_dllp[s6_port] <= (s6_bad != 4'd0);
+      ev_rx_bad_dllp[s6_port] <= 3'(s6_bad[0]) + 3'(s6_bad[1]) + 3'(s6_bad[2]) + 3'(s6_bad[3]);
     end
   end
 

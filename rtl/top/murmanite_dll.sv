@@ -192,12 +192,12 @@ module murmanite_dll
   logic [7:0]           rx_tlp_received;
 
   // events
-  logic [7:0]           ev_rx_bad_lcrc;
-  logic [7:0]           ev_rx_dup;
-  logic [7:0]           ev_rx_bad_dllp;
-  logic [7:0]           ev_rx_hold_full;
-  logic [7:0]           ev_rx_malformed;
-  logic [7:0]           ev_rx_nullified;
+  logic [7:0][1:0]      ev_rx_bad_lcrc;
+  logic [7:0][1:0]      ev_rx_dup;
+  logic [7:0][2:0]      ev_rx_bad_dllp;
+  logic [7:0][1:0]      ev_rx_hold_full;
+  logic [7:0][1:0]      ev_rx_malformed;
+  logic [7:0][1:0]      ev_rx_nullified;
   logic [7:0]           ev_rx_nak_sent;
   logic [7:0]           ev_tx_nak_rcvd;
   logic [7:0]           ev_tx_replay;

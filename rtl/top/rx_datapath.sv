@@ -65,13 +65,13 @@ module rx_datapath (
   output logic [7:0]       rx_err_framing,
   output logic [7:0]       rx_tlp_received,
 
-  // events, one bit per port
-  output logic [7:0]       ev_rx_bad_lcrc,
-  output logic [7:0]       ev_rx_dup,
-  output logic [7:0]       ev_rx_bad_dllp,
-  output logic [7:0]       ev_rx_hold_full,
-  output logic [7:0]       ev_rx_malformed,
-  output logic [7:0]       ev_rx_nullified,
+  // events, a count per port
+  output logic [7:0][1:0]  ev_rx_bad_lcrc,
+  output logic [7:0][1:0]  ev_rx_dup,
+  output logic [7:0][2:0]  ev_rx_bad_dllp,
+  output logic [7:0][1:0]  ev_rx_hold_full,
+  output logic [7:0][1:0]  ev_rx_malformed,
+  output logic [7:0][1:0]  ev_rx_nullified,
   output logic [7:0][11:0] next_rcv_seq,
   output logic             rx_used_valid,
   output logic [2:0]       rx_used_port,
@@ -103,6 +103,7 @@ module rx_datapath (
   logic [2:0]       s5_head_stp;
   logic [6:0]       s5_head_len;
   logic [3:0]       s5_head_rows;
+  logic [7:0]       s5_seq_expected;
   logic [3:0]       s5_dllp_valid;
   logic [3:0][31:0] s5_dllp_body;
   logic [3:0][15:0] s5_dllp_crc;
@@ -115,6 +116,7 @@ module rx_datapath (
     .rxm_data           (rxm_data),
     .rx_stream_start    (rx_stream_start),
     .dl_state           (dl_state),
+    .next_rcv_seq       (next_rcv_seq),
     .s4_data            (s4_data),
     .s5_valid           (s5_valid),
     .s5_port            (s5_port),
@@ -135,6 +137,7 @@ module rx_datapath (
     .s5_head_stp        (s5_head_stp),
     .s5_head_len        (s5_head_len),
     .s5_head_rows       (s5_head_rows),
+    .s5_seq_expected    (s5_seq_expected),
     .s5_dllp_valid      (s5_dllp_valid),
     .s5_dllp_body       (s5_dllp_body),
     .s5_dllp_crc        (s5_dllp_crc),
@@ -203,7 +206,7 @@ module rx_datapath (
   logic             egress_busy;
   logic [6:0]       egress_row;
   logic             read_enable;
-  logic [6:0]       read_row;
+  logic [3:0][6:0]  read_row;
   logic [255:0]     read_data;
 
   rx_hold_buffer u_rx_hold_buffer (
@@ -226,12 +229,14 @@ module rx_datapath (
     .s5_head_stp     (s5_head_stp),
     .s5_head_len     (s5_head_len),
     .s5_head_rows    (s5_head_rows),
+    .s5_seq_expected (s5_seq_expected),
     .s6_tail_stored  (s6_tail_stored),
     .s6_whole_stored (s6_whole_stored),
     .done_valid      (done_valid),
     .done_port       (done_port),
     .done_count      (done_count),
     .done_good       (done_good),
+    .hold_refused    (ev_rx_hold_full),
     .queue_ready     (queue_ready),
     .queue_start     (queue_start),
     .queue_len       (queue_len),

@@ -18,7 +18,7 @@ module rx_egress
 
   // hold buffer read
   output logic             read_enable,
-  output logic [6:0]       read_row,
+  output logic [3:0][6:0]  read_row,
   input  logic [255:0]     read_data,
 
   // transaction layer
@@ -43,11 +43,7 @@ module rx_egress
   // Port selection
   // ==========================================================================
 
-  // A TLP whose first DW is not in column 0 needs one row read more than it
-  // has beats, because every beat joins the tail of one row to the head of
-  // the next.
-
-  logic [7:0][3:0] queue_reads;
+  logic [7:0][3:0] queue_beats;
   logic [7:0]      upper;
   logic [7:0]      upper_ready;
   logic [7:0]      grant;
@@ -55,11 +51,11 @@ module rx_egress
   logic            pick_valid;
   logic [9:0]      pick_start;
   logic [6:0]      pick_len;
-  logic [3:0]      pick_reads;
+  logic [3:0]      pick_beats;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      queue_reads[p] = 4'((queue_len[p] + 7'd7) >> 3) + 4'(queue_start[p][2:0] != 3'd0);
+      queue_beats[p] = 4'((queue_len[p] + 7'd7) >> 3);
     end
   end
 
@@ -86,13 +82,13 @@ module rx_egress
     pick = '0;
     pick_start = '0;
     pick_len = '0;
-    pick_reads = '0;
+    pick_beats = '0;
     for (int p = 0; p < 8; p++) begin
       if (grant[p]) begin
         pick = pick | 3'(p);
         pick_start = pick_start | queue_start[p];
         pick_len = pick_len | queue_len[p];
-        pick_reads = pick_reads | queue_reads[p];
+        pick_beats = pick_beats | queue_beats[p];
       end
     end
   end
@@ -101,23 +97,33 @@ module rx_egress
   // Row reads
   // ==========================================================================
 
+  // Each macro has its own read row, so one read gives a whole beat of a TLP
+  // that starts in column s: the macros left of column s read the next row.
+  // With s odd the macro of columns s-1 and s is needed in both rows for a
+  // full beat. It then reads the next row, and column s is taken from its
+  // read of the step before, so such a TLP reads its first row once ahead of
+  // its first beat.
+
   logic [2:0]  tlp_port;
   logic [6:0]  tlp_row;
-  logic [3:0]  reads_left;
+  logic [3:0]  beats_left;
   logic [2:0]  tlp_shift;
   logic [2:0]  tlp_last_dw;
   logic        primed;
   logic        sop_due;
+  logic        straddle;
 
   logic [2:0]  fifo_count;
   logic [2:0]  fifo_room;
-  logic        issue;
-  logic        last_read;
+  logic        step;
+  logic        step_emit;
+  logic        last_step;
   logic        load;
 
   logic        read_emit;
   logic        read_sop;
   logic        read_eop;
+  logic        read_straddle;
   logic [2:0]  read_port;
   logic [2:0]  read_shift;
   logic [2:0]  read_last_dw;
@@ -126,14 +132,18 @@ module rx_egress
   logic        data_emit;
   logic        data_sop;
   logic        data_eop;
+  logic        data_straddle;
   logic [2:0]  data_port;
   logic [2:0]  data_shift;
   logic [2:0]  data_last_dw;
 
+  // One read a step. Only a beat needs room in the output queue.
   always_comb begin
-    issue = egress_busy && (fifo_room != 3'd0);
-    last_read = issue && (reads_left == 4'd1);
-    load = pick_valid && (!egress_busy || last_read);
+    step = egress_busy && (!primed || fifo_room != 3'd0);
+    step_emit = step && primed;
+    last_step = step_emit && (beats_left == 4'd1);
+    load = pick_valid && (!egress_busy || last_step);
+    straddle = tlp_shift[0] && (beats_left != 4'd1 || tlp_last_dw == 3'd7);
   end
 
   assign queue_pop = load ? grant : 8'd0;
@@ -147,7 +157,7 @@ module rx_egress
       for (int p = 0; p < 8; p++) begin
         upper[p] <= (3'(p) > pick);
       end
-    end else if (last_read) begin
+    end else if (last_step) begin
       egress_busy <= 1'b0;
     end
   end
@@ -158,14 +168,14 @@ module rx_egress
       tlp_row <= pick_start[9:3];
       tlp_shift <= pick_start[2:0];
       tlp_last_dw <= 3'(pick_len - 7'd1);
-      reads_left <= pick_reads;
-      primed <= (pick_start[2:0] == 3'd0);
+      beats_left <= pick_beats;
+      primed <= !(pick_start[0] && pick_len >= 7'd8);
       sop_due <= 1'b1;
-    end else if (issue) begin
-      tlp_row <= tlp_row + 7'd1;
-      reads_left <= reads_left - 4'd1;
+    end else if (step) begin
       primed <= 1'b1;
       if (primed) begin
+        tlp_row <= tlp_row + 7'd1;
+        beats_left <= beats_left - 4'd1;
         sop_due <= 1'b0;
       end
     end
@@ -176,53 +186,67 @@ module rx_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
+      read_emit <= 1'b0;
       data_valid <= 1'b0;
+      data_emit <= 1'b0;
     end else begin
-      read_enable <= issue;
+      read_enable <= step;
+      read_emit <= step_emit;
       data_valid <= read_enable;
+      data_emit <= read_emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_row     <= tlp_row;
-    read_emit    <= primed;
-    read_sop     <= sop_due;
-    read_eop     <= (reads_left == 4'd1);
-    read_port    <= tlp_port;
-    read_shift   <= tlp_shift;
-    read_last_dw <= tlp_last_dw;
+    for (int m = 0; m < 4; m++) begin
+      logic next_row;
 
-    data_emit    <= read_emit;
-    data_sop     <= read_sop;
-    data_eop     <= read_eop;
-    data_port    <= read_port;
-    data_shift   <= read_shift;
-    data_last_dw <= read_last_dw;
+      next_row = primed && ((3'(2*m+1) < tlp_shift) || (3'(2*m+1) == tlp_shift && straddle));
+      read_row[m] <= next_row ? tlp_row + 7'd1 : tlp_row;
+    end
+    read_sop      <= sop_due;
+    read_eop      <= (beats_left == 4'd1);
+    read_straddle <= straddle;
+    read_port     <= tlp_port;
+    read_shift    <= tlp_shift;
+    read_last_dw  <= tlp_last_dw;
+
+    data_sop      <= read_sop;
+    data_eop      <= read_eop;
+    data_straddle <= read_straddle;
+    data_port     <= read_port;
+    data_shift    <= read_shift;
+    data_last_dw  <= read_last_dw;
   end
 
   // ==========================================================================
   // Realignment
   // ==========================================================================
 
-  logic [255:0] previous_row;
-  logic [511:0] joined;
+  // A beat starts with column s of the read, rotated to DW 0. The DWs past
+  // the last one of a TLP are cleared.
+
+  logic [31:0]  previous_dw;
   logic [255:0] aligned;
-  logic [3:0]   offset;
 
   always_comb begin
-    joined = {read_data, previous_row};
-    offset = (data_shift == 3'd0) ? 4'd8 : {1'b0, data_shift};
     for (int i = 0; i < 8; i++) begin
-      logic [3:0] index;
+      logic [2:0] column;
 
-      index = 4'(i) + offset;
-      aligned[32*i +: 32] = joined[32*index +: 32];
+      column = 3'(i) + data_shift;
+      aligned[32*i +: 32] = read_data[32*column +: 32];
+      if (i == 0 && data_straddle) begin
+        aligned[31:0] = previous_dw;
+      end
+      if (data_eop && 3'(i) > data_last_dw) begin
+        aligned[32*i +: 32] = '0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      previous_row <= read_data;
+      previous_dw <= read_data[32*data_shift +: 32];
     end
   end
 
@@ -240,15 +264,15 @@ module rx_egress
   logic                         push;
   logic                         pop;
 
-  assign push = data_valid && data_emit;
+  assign push = data_emit;
   assign pop = tl_rx_valid && tl_rx_ready;
 
-  // free entries less the emitting row reads in flight
+  // free entries less the beats in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_room <= 3'(FIFO_DEPTH);
     end else begin
-      fifo_room <= fifo_room - 3'(issue && primed) + 3'(pop);
+      fifo_room <= fifo_room - 3'(step_emit) + 3'(pop);
     end
   end
 

@@ -13,6 +13,7 @@ module rx_framer
   input  logic [255:0]       rxm_data,
   input  logic [7:0]         rx_stream_start,
   input  logic [7:0][1:0]    dl_state,
+  input  logic [7:0][11:0]   next_rcv_seq,
 
   // beat at cycle 4, for the LCRC data terms
   output logic [255:0]       s4_data,
@@ -37,6 +38,7 @@ module rx_framer
   output logic [2:0]         s5_head_stp,
   output logic [6:0]         s5_head_len,
   output logic [3:0]         s5_head_rows,
+  output logic [7:0]         s5_seq_expected,
   output logic [3:0]         s5_dllp_valid,
   output logic [3:0][31:0]   s5_dllp_body,
   output logic [3:0][15:0]   s5_dllp_crc,
@@ -514,6 +516,13 @@ module rx_framer
     s5_head_rows       <= s4_stp_rows[head_stp_now];
     s5_head_seq        <= {s4_data[32*head_stp_now+16 +: 4], s4_data[32*head_stp_now+24 +: 8]};
     s5_head_malformed  <= s4_malformed[head_stp_now];
+  end
+
+  // Bit k is set when an STP in DW k would carry NEXT_RCV_SEQ of the port.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      s5_seq_expected[k] <= ({s4_data[32*k+16 +: 4], s4_data[32*k+24 +: 8]} == next_rcv_seq[s4_port]);
+    end
   end
 
   // DLLP slots: slot j holds the DLLP that ends at DW 2j or 2j+1

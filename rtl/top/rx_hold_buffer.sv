@@ -28,6 +28,7 @@ module rx_hold_buffer
   input  logic [2:0]            s5_head_stp,
   input  logic [6:0]            s5_head_len,
   input  logic [3:0]            s5_head_rows,
+  input  logic [7:0]            s5_seq_expected,
 
   // space granted, registered with cycle 6
   output logic                  s6_tail_stored,
@@ -39,6 +40,9 @@ module rx_hold_buffer
   input  logic [1:0]            done_count,
   input  logic [1:0]            done_good,
 
+  // in-order TLPs refused for room, from the verdict
+  input  logic [7:0][1:0]       hold_refused,
+
   // egress
   output logic [7:0]            queue_ready,
   output logic [7:0][9:0]       queue_start,
@@ -47,7 +51,7 @@ module rx_hold_buffer
   input  logic                  egress_busy,
   input  logic [6:0]            egress_row,
   input  logic                  read_enable,
-  input  logic [6:0]            read_row,
+  input  logic [3:0][6:0]       read_row,
   output logic [255:0]          read_data
 );
 
@@ -90,6 +94,10 @@ module rx_hold_buffer
   logic             claim;
   logic [6:0]       rows_claimed;
   logic             rows_ok;
+  logic             rows_ok_reserved;
+  logic [7:0]       reserved;
+  logic [6:0]       reserved_rows;
+  logic             expected;
   logic [7:0]       room_one;
   logic [7:0]       room_two;
   logic [7:0]       advance;
@@ -132,13 +140,45 @@ module rx_hold_buffer
 
     claim = beat_valid && (s5_whole || s5_head);
     rows_claimed = claim ? rows_needed : 7'd0;
+    expected = (s5_whole && s5_seq_expected[s5_whole_stp]) || (s5_head && s5_seq_expected[s5_head_stp]);
     for (int p = 0; p < 8; p++) begin
       port_alloc[p] = claim
-                      && rows_ok
+                      && (reserved[p] ? rows_ok_reserved && expected : rows_ok)
                       && (entries_needed[1] ? room_two[p] : room_one[p])
                       && s5_port == 3'(p);
     end
     alloc_ok = (port_alloc != 8'd0);
+  end
+
+  // A port whose TLP in order was refused keeps MAX_ROWS rows for its
+  // replay. The other ports claim rows only while the kept rows stay free,
+  // and the waiting ports share them. Until its replay is stored a waiting
+  // port claims rows for the TLP in order alone, because every TLP behind
+  // it is dropped at its verdict.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n || dl_state[p] == DL_INACTIVE) begin
+        reserved[p] <= 1'b0;
+      end else if (hold_refused[p] != 2'd0) begin
+        reserved[p] <= 1'b1;
+      end else if (port_alloc[p]) begin
+        reserved[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] ports;
+
+    ports = '0;
+    for (int p = 0; p < 8; p++) begin
+      ports = ports + 4'(reserved[p]);
+    end
+    if (!rst_n) begin
+      reserved_rows <= '0;
+    end else begin
+      reserved_rows <= 7'(ports) * 7'(MAX_ROWS);
+    end
   end
 
   // Space is checked against flags computed a cycle ahead, which assume that
@@ -148,8 +188,10 @@ module rx_hold_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_ok <= 1'b1;
+      rows_ok_reserved <= 1'b1;
     end else begin
-      rows_ok <= ({1'b0, rows_free} >= {1'b0, rows_claimed} + 8'(MAX_ROWS));
+      rows_ok <= ({1'b0, rows_free} >= {1'b0, rows_claimed} + {1'b0, reserved_rows} + 8'(MAX_ROWS));
+      rows_ok_reserved <= ({1'b0, rows_free} >= {1'b0, rows_claimed} + 8'(MAX_ROWS));
     end
   end
 
@@ -239,7 +281,7 @@ module rx_hold_buffer
     .write_data   (write_data[63:0]),
     .write_mask   ({{32{write_columns[1]}}, {32{write_columns[0]}}}),
     .read_enable  (read_enable),
-    .read_row     (read_row),
+    .read_row     (read_row[0]),
     .read_data    (read_slice[0])
   );
 
@@ -250,7 +292,7 @@ module rx_hold_buffer
     .write_data   (write_data[127:64]),
     .write_mask   ({{32{write_columns[3]}}, {32{write_columns[2]}}}),
     .read_enable  (read_enable),
-    .read_row     (read_row),
+    .read_row     (read_row[1]),
     .read_data    (read_slice[1])
   );
 
@@ -261,7 +303,7 @@ module rx_hold_buffer
     .write_data   (write_data[191:128]),
     .write_mask   ({{32{write_columns[5]}}, {32{write_columns[4]}}}),
     .read_enable  (read_enable),
-    .read_row     (read_row),
+    .read_row     (read_row[2]),
     .read_data    (read_slice[2])
   );
 
@@ -272,7 +314,7 @@ module rx_hold_buffer
     .write_data   (write_data[255:192]),
     .write_mask   ({{32{write_columns[7]}}, {32{write_columns[6]}}}),
     .read_enable  (read_enable),
-    .read_row     (read_row),
+    .read_row     (read_row[3]),
     .read_data    (read_slice[3])
   );
 

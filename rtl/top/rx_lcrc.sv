@@ -43,11 +43,11 @@ module rx_lcrc
   output logic [2:0]       done_port,
   output logic [1:0]       done_count,
   output logic [1:0]       done_good,
-  output logic [7:0]       ev_rx_bad_lcrc,
-  output logic [7:0]       ev_rx_dup,
-  output logic [7:0]       ev_rx_hold_full,
-  output logic [7:0]       ev_rx_malformed,
-  output logic [7:0]       ev_rx_nullified,
+  output logic [7:0][1:0]  ev_rx_bad_lcrc,
+  output logic [7:0][1:0]  ev_rx_dup,
+  output logic [7:0][1:0]  ev_rx_hold_full,
+  output logic [7:0][1:0]  ev_rx_malformed,
+  output logic [7:0][1:0]  ev_rx_nullified,
   output logic [7:0]       rx_tlp_received,
   output logic [7:0][11:0] next_rcv_seq
 );
@@ -319,11 +319,11 @@ module rx_lcrc
   logic [1:0]  accepted;
   logic [1:0]  good_for_egress;
   logic [1:0]  complete;
-  logic        bad_lcrc;
-  logic        duplicate;
-  logic        hold_full;
-  logic        malformed_seen;
-  logic        nullified;
+  logic [1:0]  bad_lcrc;
+  logic [1:0]  duplicate;
+  logic [1:0]  hold_full;
+  logic [1:0]  malformed_seen;
+  logic [1:0]  nullified;
   logic        received;
 
   // Sequence distances of both TLPs are formed in parallel. The whole TLP
@@ -348,18 +348,23 @@ module rx_lcrc
     ack_due = 1'b0;
     nak_new = 1'b0;
     accepted = '0;
-    bad_lcrc = 1'b0;
-    duplicate = 1'b0;
-    hold_full = 1'b0;
-    malformed_seen = 1'b0;
-    nullified = 1'b0;
+    bad_lcrc = '0;
+    duplicate = '0;
+    hold_full = '0;
+    malformed_seen = '0;
+    nullified = '0;
+
+    // A TLP in order that found no room is answered with a Nak at once, and
+    // with a Nak again when its replay finds no room either. Waiting for the
+    // next TLP would leave a port whose partner has nothing more to send to
+    // its replay timer.
 
     // tail first
     if (present[0]) begin
       if (lcrc_inverted[0]) begin
-        nullified = 1'b1;
+        nullified = 2'd1;
       end else if (!lcrc_good[0]) begin
-        bad_lcrc = 1'b1;
+        bad_lcrc = 2'd1;
         if (!nak_pending) begin
           nak_pending = 1'b1;
           nak_new = 1'b1;
@@ -369,12 +374,14 @@ module rx_lcrc
           accepted[0] = 1'b1;
           nak_pending = 1'b0;
           ack_due = 1'b1;
-          malformed_seen = malformed[0];
+          malformed_seen = 2'(malformed[0]);
         end else begin
-          hold_full = 1'b1;
+          hold_full = 2'd1;
+          nak_pending = 1'b1;
+          nak_new = 1'b1;
         end
       end else if (tail_duplicate) begin
-        duplicate = 1'b1;
+        duplicate = 2'd1;
         ack_due = 1'b1;
       end else if (!nak_pending) begin
         nak_pending = 1'b1;
@@ -388,9 +395,9 @@ module rx_lcrc
 
     if (present[1]) begin
       if (lcrc_inverted[1]) begin
-        nullified = 1'b1;
+        nullified = nullified + 2'd1;
       end else if (!lcrc_good[1]) begin
-        bad_lcrc = 1'b1;
+        bad_lcrc = bad_lcrc + 2'd1;
         if (!nak_pending) begin
           nak_pending = 1'b1;
           nak_new = 1'b1;
@@ -400,12 +407,14 @@ module rx_lcrc
           accepted[1] = 1'b1;
           nak_pending = 1'b0;
           ack_due = 1'b1;
-          malformed_seen = malformed_seen || malformed[1];
+          malformed_seen = malformed_seen + 2'(malformed[1]);
         end else begin
-          hold_full = 1'b1;
+          hold_full = hold_full + 2'd1;
+          nak_pending = 1'b1;
+          nak_new = 1'b1;
         end
       end else if (whole_duplicate) begin
-        duplicate = 1'b1;
+        duplicate = duplicate + 2'd1;
         ack_due = 1'b1;
       end else if (!nak_pending) begin
         nak_pending = 1'b1;
