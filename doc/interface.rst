@@ -591,11 +591,11 @@ L0 again. The exit from L0 cuts what is on the link at that moment:
 
 * A new TLP that is being sent is not completed. The rest of its slots carry
   IDL until the data stream ends, and its remaining beats are dropped. The
-  retry buffer holds all of it. The TLPs behind it are sent after the
-  retrain, so the partner sees its sequence number missing and answers with
-  a Nak, or the replay timer recovers it.
-* A replay that is being sent starts again from the oldest unacknowledged
-  TLP once the port is in L0 again. REPLAY_NUM does not change.
+  retry buffer holds all of it.
+* A port with unacknowledged TLPs replays them from the oldest once it is in
+  L0 again, before any new TLP, whether or not it was replaying when it left
+  L0. The partner may have lost the tail of the old stream and its Nak with
+  it. REPLAY_NUM does not change.
 * A DLLP that is being sent is not sent again. A later Ack or UpdateFC
   replaces it, and the partner's replay timer covers a Nak.
 * A TLP that is being received when the receive stream stops is dropped 31

@@ -308,8 +308,13 @@ Received TLPs are written to the hold buffer packed, as they arrive, and the
 write pointer never moves back. Each verdict completes a descriptor in its
 port's queue. ``rx_egress`` realigns good TLPs to beat boundaries, steps over
 discarded ones, and frees a row once every TLP in it has left or been
-discarded. A TLP that the buffer cannot hold until its verdict is discarded
-unacknowledged and counted, and the partner's replay recovers it.
+discarded. Each of the four macros is read at its own row, so a realigned
+beat takes one read. A TLP that the buffer cannot hold until its verdict is
+discarded unacknowledged and counted, and the port answers it with a Nak.
+The buffer then keeps 10 rows for that port's replay. Other ports claim rows
+only while the kept rows stay free, and until the replay is stored the port
+claims rows for its next TLP in sequence alone. A replay refused again is
+answered with a new Nak.
 
 4.3 Transmit
 ------------
@@ -446,9 +451,9 @@ view, so they carry a 10% derate, and every figure that rests on them is an
 estimate.
 
 The largest payload is 256 bytes in every port configuration. A TLP of that
-size takes 70 DW on the link and at most 10 rows of the hold buffer, so the
-128 rows hold one such TLP for each of eight ports with 38 rows left for the
-verdict window and the 32-cycle ready stall.
+size takes 71 DW on the link with a digest and at most 10 rows of the hold
+buffer, so the 128 rows hold one such TLP for each of eight ports with 38
+rows left for the verdict window and the 32-cycle ready stall.
 
 6 Reset and test
 ================
