@@ -1035,6 +1035,7 @@ module murmanite_dll_tb;
     expect_flow(20);
     expect_clean_registers();
     sweep_block_offsets();
+    sweep_training_returns();
   endtask
 
   // With every port held in training, every lane drops its lock and relocks
@@ -1069,6 +1070,43 @@ module murmanite_dll_tb;
     end
     for (int l = 0; l < 8; l++)
       u_ahb.expect_read(REG_LANE_STATUS + 12'(4 * l), 32'hFFFF_FFFF, 32'h0000_8001, "LANE_STATUS after 32 relocks");
+  endtask
+
+  // Every port is sent back from TS2 to TS1 by a lock loss on its lanes,
+  // each time one block later into its training, so that the returns fall
+  // at every TS count between two EIEOS, including right after one. The
+  // partners keep holding in TS1 and check the order of the training sets.
+  localparam int RETURN_STEPS        = 48;
+  localparam int RETURN_FIRST_CYCLES = 40;
+
+  task automatic sweep_training_returns();
+    int returns_before [8];
+    int waited;
+    bit busy;
+    for (int p = 0; p < port_count; p++) begin
+      returns_before[p]  = partner_ts1_returns[p];
+      cfg_train_check[p] = 1;
+    end
+    for (int step = 0; step < RETURN_STEPS; step++) begin
+      wait_cycles(RETURN_FIRST_CYCLES + 4 * step);
+      for (int l = 0; l < 8; l++) begin
+        lane_realign_offset[l] = step % 32;
+        lane_realign[l]        = 1;
+      end
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        busy = 0;
+        for (int l = 0; l < 8; l++)
+          busy |= lane_realign[l];
+      end while (busy && waited < 200);
+    end
+    wait_cycles(200);
+    for (int p = 0; p < port_count; p++)
+      if (partner_ts1_returns[p] - returns_before[p] < RETURN_STEPS)
+        fail($sformatf("port %0d returned from TS2 to TS1 %0d times in %0d lock losses", p,
+                       partner_ts1_returns[p] - returns_before[p], RETURN_STEPS));
   endtask
 
   // Core reset alone in mid-traffic, with register accesses during it and in

@@ -189,6 +189,7 @@ package murmanite_tb_pkg;
   int          partner_resume_expect [8];
   int          partner_resume_seq [8];
   int          partner_sds_seen [8];
+  int          partner_ts1_returns [8];
 
   // transaction-layer controls and status, per port
   int          cfg_tl_profile [8];
@@ -379,6 +380,7 @@ package murmanite_tb_pkg;
       partner_resume_expect[i]       = 0;
       partner_resume_seq[i]          = -1;
       partner_sds_seen[i]            = 0;
+      partner_ts1_returns[i]         = 0;
       cfg_tl_profile[i]              = 0;
       cfg_tl_gap_at[i]               = 0;
       cfg_tl_cuts[i]                 = 0;

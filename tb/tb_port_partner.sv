@@ -60,6 +60,8 @@ module tb_port_partner #(
   int          train_rx_ts2;
   bit          train_rx_eieos;
   bit          train_open_due;
+  int          train_last_set;
+  bit          train_ts2_last;
   int          train_tx_ts2;
   int          sds_gap;
 
@@ -303,6 +305,8 @@ module tb_port_partner #(
       lane_rx_generation[physical_lane(PORT, l)]++;
     end
     tx_state          = (PORT < port_count) ? T_TS1 : T_OFF;
+    train_last_set    = OS_EIEOS;
+    train_ts2_last    = 0;
     blocks_since_skp  = 0;
     ts_since_eieos    = 0;
     eieos_due         = 1;
@@ -397,8 +401,10 @@ module tb_port_partner #(
       lane_rx_q[physical_lane(PORT, l)] = {};
       lane_rx_generation[physical_lane(PORT, l)]++;
     end
-    first_link   = 0;
-    own_recovery = 0;
+    first_link     = 0;
+    own_recovery   = 0;
+    train_last_set = OS_EIEOS;
+    train_ts2_last = 0;
     reset_link_layer();
     leave_stream("link disabled");
   endfunction
@@ -1028,6 +1034,17 @@ module tb_port_partner #(
         if (cfg_train_check[PORT] && train_open_due)
           fail($sformatf("%s TS%0d opened a training after the data stream, with no EIEOS first", tag(), os_type - 1));
         train_open_due = 0;
+        // a return to TS1 opens with an EIEOS, unless one was the last set
+        if (cfg_train_check[PORT] && all_good && os_type == OS_TS1 && train_last_set != OS_EIEOS &&
+            train_last_set != OS_TS1)
+          fail($sformatf("%s TS1 followed the design's %s with no EIEOS between", tag(),
+                         train_last_set == OS_TS2 ? "TS2" : "SDS"));
+        if (all_good && os_type == OS_TS1 && train_ts2_last)
+          partner_ts1_returns[PORT]++;
+        if (all_good) begin
+          train_last_set = os_type;
+          train_ts2_last = os_type == OS_TS2;
+        end
         // the design needs eight of our TS sets before its first TS2
         if (os_type == OS_TS2 && all_good && !rx_ts2_seen && ts_sent_count < 8)
           fail($sformatf("%s TS2 from the design after only %0d TS sets of this training", tag(),
@@ -1052,6 +1069,7 @@ module tb_port_partner #(
           fail($sformatf("%s two EIEOS from the design without a TS between", tag()));
         train_rx_eieos = 1;
         train_open_due = 0;
+        train_last_set = OS_EIEOS;
       end
       OS_SDS: begin
         // sixteen TS2 sent by the design and eight received from the partner
@@ -1059,14 +1077,16 @@ module tb_port_partner #(
           fail($sformatf("%s SDS from the design after %0d of its TS2 and %0d from the partner in this training",
                          tag(), train_rx_ts2, train_tx_ts2));
         partner_sds_seen[PORT]++;
-        sds_gap       = 0;
-        rx_stream     = 1;
-        pkt_dws       = {};
-        pkt_remaining = 0;
-        tlp_pending   = 0;
-        eds_seen      = 0;
-        rx_group_dw   = 0;
-        rx_group_busy = 0;
+        train_last_set = OS_SDS;
+        train_ts2_last = 0;
+        sds_gap        = 0;
+        rx_stream      = 1;
+        pkt_dws        = {};
+        pkt_remaining  = 0;
+        tlp_pending    = 0;
+        eds_seen       = 0;
+        rx_group_dw    = 0;
+        rx_group_busy  = 0;
         clear_marks();
       end
       OS_EIOS: ;
