@@ -296,7 +296,10 @@ module murmanite_dll_tb;
   endfunction
 
   function automatic void clear_scoreboards();
+    cfg_fc_update   = 2000;
+    cfg_ack_latency = 100;
     for (int p = 0; p < 8; p++) begin
+      rx_fc_fixed[p]     = 0;
       tx_expect_q[p]     = {};
       rx_expect_q[p]     = {};
       tl_rx_delivered[p] = 0;
@@ -1160,6 +1163,7 @@ module murmanite_dll_tb;
     u_ahb.access(1, REG_FC_UPDATE, 32'd2222, 3'd2, value, error, 1);
     if (error)
       fail("AHB write in the first cycle after hresetn answered ERROR");
+    cfg_fc_update = 2222;
     wait_cycles(100);
     u_ahb.expect_read(REG_FC_UPDATE, 32'hFFFF, 32'd2222, "FC_UPDATE after hresetn");
     u_ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, 32'd1000, "REPLAY_TIMEOUT written during hresetn");
@@ -2720,6 +2724,408 @@ module murmanite_dll_tb;
   endtask
 
   // ==========================================================================
+  // Flow-control initialization, credit types and Acks
+  // ==========================================================================
+
+  // Longest waits of the design's Acks and UpdateFC, as the partners timed
+  // them, in L0 cycles
+  function automatic void report_timers();
+    int ack_most;
+    int release_most;
+    int gap_most;
+    ack_most     = 0;
+    release_most = 0;
+    gap_most     = 0;
+    for (int p = 0; p < 8; p++) begin
+      if (partner_ack_l0_most[p] > ack_most)
+        ack_most = partner_ack_l0_most[p];
+      if (partner_release_wait_most[p] > release_most)
+        release_most = partner_release_wait_most[p];
+      for (int t = 0; t < 3; t++)
+        if (partner_update_gap_most[p][t] > gap_most)
+          gap_most = partner_update_gap_most[p][t];
+    end
+    $display("design timers: Ack at most %0d cycles after its TLP, a release advertised within %0d, UpdateFC of a type at most %0d apart",
+             ack_most, release_most, gap_most);
+    $display("receive buffers: %0d TLPs taken beyond the credits released", tl_rx_overruns);
+  endfunction
+
+  task automatic write_fc_update(int value);
+    u_ahb.write(REG_FC_UPDATE, 32'(value));
+    cfg_fc_update = value;
+  endtask
+
+  task automatic wait_partners_active(string phase, int timeout_cycles);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int p = 0; p < port_count; p++)
+        if (!partner_dl_active[p])
+          done = 0;
+    end while (!done && waited < timeout_cycles);
+    for (int p = 0; p < port_count; p++)
+      if (!partner_dl_active[p])
+        fail($sformatf("%s: port %0d partner still waits for the design's InitFC2 %0d cycles after link up (%0d InitFC2 sets received)",
+                       phase, p, waited, partner_init2_sets[p]));
+  endtask
+
+  // FC_UPDATE is 0 and no receive credit is released, so every field is
+  // infinite and the design has no UpdateFC to send. Each partner sends its
+  // InitFC2 set as soon as it holds the port's three InitFC1, and its own
+  // InitFC1 after a delay into L0: 6 to 62 cycles on the x1 ports, and on
+  // the x8 port until the design's set is in. The design's set reaches an
+  // x1 partner 40 to 55 cycles into L0, so the later x1 partners send both
+  // sets back to back. The partners advertise infinite credits and send no
+  // UpdateFC, so each side leaves FC_INIT2 only on the other's InitFC2.
+  task automatic fc_init2_exit_phase(string phase, int mode);
+    logic [31:0] status;
+    configure(mode);
+    cfg_rx_init_hdr  = 0;
+    cfg_rx_init_data = 0;
+    for (int p = 0; p < 8; p++) begin
+      cfg_fc1_delay[p] = mode == 0 ? -1 : 6 + 8 * p;
+      for (int t = 0; t < 3; t++) begin
+        cfg_adv_hdr[p][t]  = 0;
+        cfg_adv_data[p][t] = 0;
+      end
+    end
+    write_fc_update(0);
+    bring_up(6000);
+    wait_partners_active(phase, 1000);
+    wait_cycles(200);
+    for (int p = 0; p < port_count; p++) begin
+      u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+      if (status[5:4] != 2'd3)
+        fail($sformatf("%s: port %0d PORT_STATUS %h is not DL_Active", phase, p, status));
+      $display("%s port %0d: %0d InitFC2 sets received", phase, p, partner_init2_sets[p]);
+    end
+
+    // infinite credits both ways carry traffic
+    start_traffic(1, 3);
+    wait_cycles(800);
+    drain(4000);
+    report_traffic();
+    expect_flow(5);
+  endtask
+
+  task automatic run_fc_init2_exit();
+    fc_init2_exit_phase("x1", 3);
+    restart_core();
+    fc_init2_exit_phase("x8", 0);
+  endtask
+
+  // Posted credits are infinite and the others finite. The transaction
+  // layer releases the credits of every TLP up to 1,500 cycles after taking
+  // it, posted ones included, and the design must keep advertising 0 for
+  // posted credits across a retrain by the partner and across a disable.
+  task automatic infinite_phase();
+    int sent [8];
+    configure(1);
+    cfg_rx_init_hdr  = 0;
+    cfg_rx_init_data = 0;
+    for (int p = 0; p < port_count; p++)
+      for (int t = FC_NP; t <= FC_CPL; t++)
+        u_tl.release_credits(p, t, 32, 512);
+    cfg_rx_release_delay = 1500;
+    write_fc_update(200);
+    bring_up(6000);
+    start_traffic(1, 8);
+    wait_dl_active(3000);
+    wait_cycles(1500);
+
+    // retrain by the partner, which keeps the data link
+    for (int p = 0; p < port_count; p++) begin
+      cfg_expect_retrain[p]   = 1;
+      cfg_recovery_request[p] = 1;
+    end
+    wait_cycles(1200);
+    for (int p = 0; p < port_count; p++)
+      if (!port_back(p))
+        fail($sformatf("infinite: port %0d not back in L0 after its partner's retrain", p));
+
+    // disable and enable again
+    u_ahb.write(REG_LINK_ENABLE, 32'd0);
+    for (int p = 0; p < port_count; p++)
+      partner_cut[p]++;
+    wait_cycles(100);
+    u_ahb.write(REG_LINK_ENABLE, (32'd1 << port_count) - 1);
+    wait_partners_active("infinite", 3000);
+    for (int p = 0; p < port_count; p++) begin
+      cfg_expect_retrain[p] = 0;
+      sent[p]               = partner_tlps_sent[p];
+    end
+    wait_cycles(1200);
+    for (int p = 0; p < port_count; p++)
+      if (partner_tlps_sent[p] - sent[p] < 20)
+        fail($sformatf("infinite: the port %0d partner sent only %0d TLPs in 1,200 cycles after the disable", p,
+                       partner_tlps_sent[p] - sent[p]));
+    drain(4000);
+    report_traffic();
+    cfg_rx_release_delay = 0;
+  endtask
+
+  // Four posted header credits are released and the partner fills them with
+  // writes that the transaction layer keeps. After a disable the posted
+  // header field is cut to 0, so the port must hold back every InitFC until
+  // the transaction layer frees the four buffers. A short FC_UPDATE lets a
+  // port that wrongly reached DL_Active tell its partner at once.
+  task automatic full_phase();
+    logic [31:0] status;
+    int          initfc_before [8];
+    configure(1);
+    cfg_rx_init_hdr  = 0;
+    cfg_rx_init_data = 0;
+    write_fc_update(100);
+    for (int p = 0; p < port_count; p++) begin
+      u_tl.release_credits(p, FC_P, 4, 64);
+      u_tl.release_credits(p, FC_NP, 32, 512);
+      u_tl.release_credits(p, FC_CPL, 32, 512);
+      cfg_rx_withhold[p]   = 1;
+      cfg_tlp_allowance[p] = 4;
+    end
+    bring_up(6000);
+    start_traffic(0, 8);
+    wait_dl_active(3000);
+    wait_cycles(300);
+    for (int p = 0; p < port_count; p++)
+      if (tl_rx_delivered[p] != 4)
+        fail($sformatf("full: port %0d delivered %0d posted writes, 4 sent", p, tl_rx_delivered[p]));
+
+    u_ahb.write(REG_LINK_ENABLE, 32'd0);
+    for (int p = 0; p < port_count; p++) begin
+      partner_cut[p]++;
+      cfg_expect_retrain[p] = 1;
+      cfg_fc_check[p]       = 1;
+      cfg_tlp_allowance[p]  = -1;
+    end
+    wait_cycles(100);
+    for (int p = 0; p < port_count; p++)
+      initfc_before[p] = partner_initfc_received[p];
+    u_ahb.write(REG_LINK_ENABLE, (32'd1 << port_count) - 1);
+    wait_cycles(800);
+    for (int p = 0; p < port_count; p++) begin
+      u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+      if (partner_initfc_received[p] != initfc_before[p] || status[5:4] == 2'd3)
+        fail($sformatf("full: port %0d sent %0d InitFC with its posted header field at 0 (PORT_STATUS %h)", p,
+                       partner_initfc_received[p] - initfc_before[p], status));
+    end
+
+    // the four buffers freed
+    for (int p = 0; p < port_count; p++)
+      cfg_rx_withhold[p] = 0;
+    wait_partners_active("full", 2000);
+    wait_cycles(1000);
+    for (int p = 0; p < port_count; p++) begin
+      cfg_expect_retrain[p] = 0;
+      cfg_fc_check[p]       = 0;
+      if (tl_rx_delivered[p] < 20)
+        fail($sformatf("full: port %0d delivered %0d posted writes", p, tl_rx_delivered[p]));
+    end
+    drain(4000);
+    report_traffic();
+  endtask
+
+  task automatic run_fc_infinite();
+    int failed;
+    full_phase();
+    $display("fc_infinite: posted header field cut to 0, %0d checks failed", error_count);
+    failed = error_count;
+    restart_core();
+    infinite_phase();
+    $display("fc_infinite: posted credits infinite, %0d checks failed", error_count - failed);
+  endtask
+
+  // Eight x1 ports with finite credits of every type and a short FC_UPDATE,
+  // while the partners send completions mostly and the transaction layer
+  // releases at once. The partners check that every type repeats and that
+  // every release is advertised in time; with FC_UPDATE at 0 only the
+  // releases raise UpdateFC.
+  task automatic update_window(string phase, int cycles);
+    int sent [8];
+    for (int p = 0; p < port_count; p++)
+      sent[p] = partner_tlps_sent[p];
+    for (int p = 0; p < port_count; p++)
+      for (int t = 0; t < 3; t++) begin
+        partner_updates[p][t]         = 0;
+        partner_update_gap_most[p][t] = 0;
+      end
+    wait_cycles(cycles);
+    for (int p = 0; p < port_count; p++) begin
+      $display("%s port %0d: %0d TLPs from the partner, UpdateFC P %0d NP %0d Cpl %0d, longest gaps %0d %0d %0d, longest release wait %0d",
+               phase, p, partner_tlps_sent[p] - sent[p], partner_updates[p][0], partner_updates[p][1],
+               partner_updates[p][2], partner_update_gap_most[p][0], partner_update_gap_most[p][1],
+               partner_update_gap_most[p][2], partner_release_wait_most[p]);
+      if (partner_tlps_sent[p] - sent[p] < cycles / 100)
+        fail($sformatf("%s port %0d: the partner sent only %0d TLPs in %0d cycles", phase, p,
+                       partner_tlps_sent[p] - sent[p], cycles));
+      for (int t = 0; t < 3; t++)
+        if (cfg_fc_update > 0 && partner_updates[p][t] < cycles / (cfg_fc_update + 300))
+          fail($sformatf("%s port %0d: %0d UpdateFC of type %0d in %0d cycles", phase, p, partner_updates[p][t],
+                         t, cycles));
+    end
+  endtask
+
+  task automatic run_fc_update_short();
+    configure(3);
+    cfg_rx_init_hdr  = 8;
+    cfg_rx_init_data = 64;
+    write_fc_update(16);
+    bring_up(6000);
+    start_traffic(0, 9);
+    wait_dl_active(3000);
+    update_window("FC_UPDATE 16", 4000);
+    write_fc_update(0);
+    update_window("FC_UPDATE 0", 2000);
+    drain(4000);
+    report_traffic();
+  endtask
+
+  // x8 with ACK_LATENCY at 100. After a Nak the partner replays two 3-DW
+  // reads back to back and then sends nothing, and then bursts of 2 to 6
+  // reads follow each other. The partners time every Ack (interface
+  // specification, section 4) and the last TLP of each burst must be
+  // acknowledged.
+  task automatic wait_acked(string what, int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (partner_unacked[0] > 0 && waited < timeout_cycles) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partner_unacked[0] > 0)
+      fail($sformatf("%s: %0d TLPs unacknowledged %0d cycles later", what, partner_unacked[0], waited));
+  endtask
+
+  task automatic run_ack_burst();
+    int count;
+    configure(0);
+    bring_up(6000);
+    wait_dl_active(3000);
+    wait_cycles(200);
+
+    cfg_corrupt_next[0] = 1;
+    cfg_burst[0]        = 2;
+    wait_cycles(200);
+    if (partner_naks_received[0] != 1)
+      fail($sformatf("port 0 sent %0d Naks for a bad LCRC", partner_naks_received[0]));
+    wait_acked("replay of seq 0 and 1", cfg_ack_latency + 600);
+
+    for (int burst = 0; burst < 40; burst++) begin
+      count        = $urandom_range(2, 6);
+      cfg_burst[0] = count;
+      wait_acked($sformatf("burst %0d of %0d reads", burst, count), cfg_ack_latency + 600);
+      wait_cycles($urandom_range(0, 60));
+    end
+    report_traffic();
+    expect_count(0, CNT_BAD_LCRC, 1, 1, "bad LCRC");
+  endtask
+
+  // Eight x1 ports present a 3-DW read in every slot against infinite
+  // credits, and the partners acknowledge within 20 cycles. Every port must
+  // take a beat in nearly each of its slots and never replay.
+  localparam int FAIR_CYCLES = 8000;
+
+  task automatic run_ack_fairness();
+    int beats [8];
+    int least;
+    int most;
+    configure(3);
+    for (int p = 0; p < 8; p++) begin
+      cfg_ack_wait[p] = 20;
+      for (int t = 0; t < 3; t++) begin
+        cfg_adv_hdr[p][t]  = 0;
+        cfg_adv_data[p][t] = 0;
+      end
+    end
+    bring_up(6000);
+    u_ahb.write(REG_REPLAY_TIMEOUT, 32'd500);
+    start_traffic(5, 0);
+    wait_dl_active(3000);
+    wait_cycles(500);
+    for (int p = 0; p < 8; p++)
+      beats[p] = tl_tx_beats[p];
+    wait_cycles(FAIR_CYCLES);
+    least = FAIR_CYCLES;
+    most  = 0;
+    for (int p = 0; p < 8; p++) begin
+      beats[p] = tl_tx_beats[p] - beats[p];
+      $display("port %0d: %0d beats in %0d cycles", p, beats[p], FAIR_CYCLES);
+      if (beats[p] < least)
+        least = beats[p];
+      if (beats[p] > most)
+        most = beats[p];
+    end
+    if (least < FAIR_CYCLES / 8 * 9 / 10)
+      fail($sformatf("a port took only %0d beats in %0d cycles, %0d slots", least, FAIR_CYCLES, FAIR_CYCLES / 8));
+    if (most - least > FAIR_CYCLES / 8 / 20)
+      fail($sformatf("beats per port range from %0d to %0d", least, most));
+    drain(4000);
+    for (int p = 0; p < 8; p++) begin
+      expect_count(p, CNT_REPLAY, 0, 0, "replays started");
+      if (partner_dups_received[p] != 0)
+        fail($sformatf("port %0d resent %0d TLPs", p, partner_dups_received[p]));
+    end
+  endtask
+
+  // Design specification, section 4.4: with the partner holding its Acks
+  // and the replay timer at FFFFh, a port takes exactly 256/N one-beat TLPs
+  // and then waits, in every port mode
+  task automatic seq_limit_phase(int mode);
+    int start [8];
+    int taken;
+    int waited;
+    configure(mode);
+    for (int p = 0; p < 8; p++) begin
+      cfg_ack_hold[p] = 1;
+      for (int t = 0; t < 3; t++) begin
+        cfg_adv_hdr[p][t]  = 0;
+        cfg_adv_data[p][t] = 0;
+      end
+    end
+    bring_up(6000);
+    u_ahb.write(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    wait_partners_active($sformatf("%0d ports", port_count), 2000);
+    for (int p = 0; p < port_count; p++)
+      start[p] = tl_tx_beats[p];
+    start_traffic(5, 0);
+    waited = 0;
+    do begin
+      taken = 0;
+      for (int p = 0; p < port_count; p++)
+        taken += tl_tx_beats[p];
+      wait_cycles(200);
+      waited += 200;
+      for (int p = 0; p < port_count; p++)
+        taken -= tl_tx_beats[p];
+    end while (taken != 0 && waited < 4000);
+    for (int p = 0; p < port_count; p++) begin
+      $display("%0d ports: port %0d took %0d TLPs with its Acks held", port_count, p, tl_tx_beats[p] - start[p]);
+      if (tl_tx_beats[p] - start[p] != 256 / port_count)
+        fail($sformatf("%0d ports: port %0d took %0d TLPs with none acknowledged, %0d allowed", port_count, p,
+                       tl_tx_beats[p] - start[p], 256 / port_count));
+    end
+    for (int p = 0; p < 8; p++)
+      cfg_ack_hold[p] = 0;
+    wait_cycles(200);
+    drain(4000);
+    for (int p = 0; p < port_count; p++)
+      if (partner_dups_received[p] != 0)
+        fail($sformatf("%0d ports: port %0d resent %0d TLPs", port_count, p, partner_dups_received[p]));
+  endtask
+
+  task automatic run_seq_limit();
+    for (int mode = 0; mode < 4; mode++) begin
+      if (mode > 0)
+        restart_core();
+      seq_limit_phase(mode);
+    end
+  endtask
+
+  // ==========================================================================
   // Link formats against the reference model's vectors
   // ==========================================================================
 
@@ -2847,11 +3253,18 @@ module murmanite_dll_tb;
       "rx_tail":      run_rx_tail();
       "tx_x1":        run_tx_x1();
       "ahb_cut":      run_ahb_cut();
+      "fc_init2_exit": run_fc_init2_exit();
+      "fc_infinite":  run_fc_infinite();
+      "fc_update_short": run_fc_update_short();
+      "ack_burst":    run_ack_burst();
+      "ack_fairness": run_ack_fairness();
+      "seq_limit":    run_seq_limit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("flow-control grants: %0d checked, at most %0d headers and %0d data credits, room %0s",
              fc_grants_total(), fc_grant_most_hdr, fc_grant_most_data, cfg_fc_room_check ? "checked" : "not checked");
+    report_timers();
     $display("run %s: %0d cycles, %0d checks failed", test_name, cycle, error_count);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)

@@ -249,6 +249,26 @@ package murmanite_tb_pkg;
   int          tl_rx_digests [8];
   int          tl_rx_short_beats;
 
+  // flow-control initialization, credit types and Ack timing
+  bit          rx_fc_fixed [8];
+  bit          rx_hdr_infinite [8][3];
+  bit          rx_data_infinite [8][3];
+  int          cfg_fc_update;
+  int          cfg_ack_latency;
+  int          cfg_fc1_delay [8];
+  int          cfg_burst [8];
+  bit          cfg_corrupt_next [8];
+  int          cfg_rx_release_delay;
+  int          partner_updates [8][3];
+  int          partner_update_gap_most [8][3];
+  int          partner_release_wait_most [8];
+  int          partner_ack_l0_most [8];
+  int          partner_init2_sets [8];
+  int          partner_initfc_received [8];
+  int          partner_unacked [8];
+  int          tl_tx_beats [8];
+  int          tl_rx_overruns;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -426,6 +446,28 @@ package murmanite_tb_pkg;
       partner_timer_replays[i] = 0;
       partner_event_beats[i]   = 0;
       tl_rx_digests[i]         = 0;
+    end
+    cfg_fc_update        = 2000;
+    cfg_ack_latency      = 100;
+    cfg_rx_release_delay = 0;
+    tl_rx_overruns       = 0;
+    for (int i = 0; i < 8; i++) begin
+      rx_fc_fixed[i]               = 0;
+      cfg_fc1_delay[i]             = 0;
+      cfg_burst[i]                 = 0;
+      cfg_corrupt_next[i]          = 0;
+      partner_release_wait_most[i] = 0;
+      partner_ack_l0_most[i]       = 0;
+      partner_init2_sets[i]        = 0;
+      partner_initfc_received[i]   = 0;
+      partner_unacked[i]           = 0;
+      tl_tx_beats[i]               = 0;
+      for (int t = 0; t < 3; t++) begin
+        rx_hdr_infinite[i][t]         = 0;
+        rx_data_infinite[i][t]        = 0;
+        partner_updates[i][t]         = 0;
+        partner_update_gap_most[i][t] = 0;
+      end
     end
   endfunction
 

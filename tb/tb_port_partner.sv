@@ -13,6 +13,13 @@ module tb_port_partner #(
 
   import murmanite_tb_pkg::*;
 
+  typedef struct {
+    int     fc_type;
+    longint hdr;
+    longint data;
+    longint at;
+  } release_t;
+
   typedef enum int {
     T_OFF,
     T_TS1,
@@ -150,6 +157,23 @@ module tb_port_partner #(
   bit          dut_active_seen;
   int          dropped_ack_seq;
   longint      sent_at [int];
+  longint      sent_in_l0 [int];
+  longint      l0_cycles;
+
+  // flow-control initialization and credit releases of the design
+  int          init_wait;
+  bit          fc1_queued;
+  bit          fc2_queued;
+  bit          init_due;
+  bit          active_due;
+  bit [2:0]    init2_types;
+  bit          init_retrained;
+  longint      active_cycles;
+  int          fc_update_seen;
+  longint      last_update [3];
+  longint      release_seen_hdr [3];
+  longint      release_seen_data [3];
+  release_t    release_q[$];
 
   // event runs and resent TLPs
   tlp_c        sent_history[$];
@@ -171,6 +195,8 @@ module tb_port_partner #(
     resume_pending   = 0;
     sds_gap          = -1;
     event_beat       = -1;
+    l0_cycles        = 0;
+    fc_update_seen   = 2000;
   end
 
   // ==========================================================================
@@ -245,8 +271,21 @@ module tb_port_partner #(
     recovery_gap      = 0;
     recovery_hold     = 0;
     resume_pending    = 0;
+    init_wait         = 0;
+    fc1_queued        = 0;
+    fc2_queued        = 0;
+    init_due          = 0;
+    active_due        = 0;
+    init2_types       = '0;
+    init_retrained    = 0;
+    active_cycles     = 0;
     sent_at.delete();
+    sent_in_l0.delete();
+    release_q = {};
     for (int t = 0; t < 3; t++) begin
+      last_update[t]       = -1;
+      release_seen_hdr[t]  = tl_rx_released_hdr[PORT][t];
+      release_seen_data[t] = tl_rx_released_data[PORT][t];
       fc_seen[t]        = 0;
       dut_hdr_limit[t]  = 0;
       dut_data_limit[t] = 0;
@@ -340,6 +379,9 @@ module tb_port_partner #(
     else
       note($sformatf("%s design retrained (%s)", tag(), reason));
     partner_retrains[PORT]++;
+    if (!dut_active_seen)
+      init_retrained = 1;
+    sent_in_l0.delete();
     reset_rx_training();
 
     if (tx_state == T_DATA) begin
@@ -537,6 +579,17 @@ module tb_port_partner #(
       // writes of 20 and 68 DW
       6: packet = pick < 50 ? make_tlp(FC_P, 17, 0, PORT, next_id) : make_tlp(FC_P, 64, 1, PORT, next_id);
       7: packet = make_tlp(FC_NP, 0, 0, PORT, next_id);
+      // short writes
+      8: packet = make_tlp(FC_P, $urandom_range(1, 8), 0, PORT, next_id);
+      // completions mostly
+      9: begin
+        if (pick < 80)
+          packet = make_tlp(FC_CPL, $urandom_range(1, 16), 0, PORT, next_id);
+        else if (pick < 90)
+          packet = make_tlp(FC_P, $urandom_range(1, 8), 0, PORT, next_id);
+        else
+          packet = make_tlp(FC_NP, 0, 0, PORT, next_id);
+      end
       default: begin
         // workload: mostly large writes
         if (pick < 70)
@@ -577,6 +630,8 @@ module tb_port_partner #(
     crc = lcrc(seq, packet.dw);
     if (cfg_ack_bound[PORT] > 0 && !corrupt && !nullify)
       sent_at[seq] = now_cycle;
+    if (!corrupt && !nullify)
+      sent_in_l0[seq] = l0_cycles;
     if (corrupt)
       crc ^= 32'h0000_0100;
     if (nullify)
@@ -669,6 +724,19 @@ module tb_port_partner #(
         note_event(packet.dw.size() + 2);
         load_tlp(packet, packet.seq, 0, 0);
       end
+      return;
+    end
+
+    // a burst of 3-DW reads, the first one with a bad LCRC if asked
+    if (cfg_burst[PORT] > 0) begin
+      packet = make_tlp(FC_NP, 0, 0, PORT, next_id);
+      if (room < packet.dw.size() + 2 || !dut_credit_fits(packet))
+        return;
+      next_id++;
+      cfg_burst[PORT]--;
+      corrupt                = cfg_corrupt_next[PORT];
+      cfg_corrupt_next[PORT] = 0;
+      send_new_tlp(packet, corrupt);
       return;
     end
 
@@ -1260,9 +1328,9 @@ module tb_port_partner #(
     end
 
     follow_design(0);
-    dut_active_seen = 1;
+    design_active(1);
     if (dl_state == 2)
-      enter_dl_active();
+      try_dl_active();
 
     check_first_after_mark(seq, body[1]);
 
@@ -1306,6 +1374,14 @@ module tb_port_partner #(
     end
   endfunction
 
+  // The partner's own FC_INIT2 ends only once its InitFC2 set is queued
+  function automatic void try_dl_active();
+    if (fc2_queued || cfg_fc2_withhold[PORT])
+      enter_dl_active();
+    else
+      active_due = 1;
+  endfunction
+
   // An UpdateFC for every type goes out at once, so that a design still in
   // FC_INIT2 can leave it without waiting for a TLP.
   function automatic void enter_dl_active();
@@ -1313,6 +1389,76 @@ module tb_port_partner #(
     partner_dl_active[PORT] = 1;
     for (int t = 0; t < 3; t++)
       fc_dirty[t] = 1;
+  endfunction
+
+  // Releases of the transaction layer wait here, oldest first, until an
+  // InitFC or UpdateFC of the first link carries them. Infinite fields are
+  // left out.
+  function automatic void note_releases();
+    bit       grew;
+    longint   hdr;
+    longint   data;
+    release_t entry;
+    for (int t = 0; t < 3; t++) begin
+      hdr  = tl_rx_released_hdr[PORT][t];
+      data = tl_rx_released_data[PORT][t];
+      if (hdr < release_seen_hdr[t] || data < release_seen_data[t])
+        release_q = {};
+      grew = (hdr > release_seen_hdr[t] && !rx_hdr_infinite[PORT][t])
+             || (data > release_seen_data[t] && !rx_data_infinite[PORT][t]);
+      release_seen_hdr[t]  = hdr;
+      release_seen_data[t] = data;
+      if (grew && first_link && rx_fc_fixed[PORT]) begin
+        entry.fc_type = t;
+        entry.hdr     = hdr;
+        entry.data    = data;
+        entry.at      = active_cycles;
+        release_q.push_back(entry);
+      end
+    end
+  endfunction
+
+  // Cumulative values, so the releases of a type are covered in order
+  function automatic void cover_releases(int t, int hdr, int data);
+    int index;
+    index = 0;
+    while (index < release_q.size()) begin
+      if (release_q[index].fc_type != t) begin
+        index++;
+        continue;
+      end
+      if (!rx_hdr_infinite[PORT][t] && ((hdr - int'(release_q[index].hdr)) & 8'hFF) >= 128)
+        break;
+      if (!rx_data_infinite[PORT][t] && ((data - int'(release_q[index].data)) & 12'hFFF) >= 2048)
+        break;
+      if (active_cycles - release_q[index].at > partner_release_wait_most[PORT])
+        partner_release_wait_most[PORT] = int'(active_cycles - release_q[index].at);
+      release_q.delete(index);
+    end
+  endfunction
+
+  // A release is advertised by the next UpdateFC of its type that is formed
+  // after it, so within FC_UPDATE + 300 cycles. With FC_UPDATE at 0 the
+  // release raises that UpdateFC itself and is given the same 300 cycles.
+  function automatic void check_updates();
+    longint limit;
+    limit = cfg_fc_update + 300;
+    while (release_q.size() > 0 && active_cycles - release_q[0].at > limit) begin
+      fail($sformatf("%s release of type %0d up to %0d/%0d not advertised %0d cycles later", tag(),
+                     release_q[0].fc_type, release_q[0].hdr, release_q[0].data, limit));
+      void'(release_q.pop_front());
+    end
+    for (int t = 0; t < 3; t++) begin
+      if (cfg_fc_update > 0 && last_update[t] >= 0 && active_cycles - last_update[t] == limit + 1)
+        fail($sformatf("%s no UpdateFC of type %0d for %0d cycles, FC_UPDATE is %0d", tag(), t, limit,
+                       cfg_fc_update));
+    end
+  endfunction
+
+  function automatic string field_kind(bit infinite);
+    string kind;
+    kind = infinite ? "infinite" : "finite";
+    return kind;
   endfunction
 
   function automatic void record_fc(int t, logic [31:0] body, bit initial_value);
@@ -1324,24 +1470,29 @@ module tb_port_partner #(
       if (hdr > 127 || data > 2047)
         fail($sformatf("%s InitFC type %0d advertises %0d/%0d, beyond 127 headers and 2047 data credits", tag(),
                        t, hdr, data));
-      // the transaction layer never gives infinite credits
-      if (hdr == 0 || data == 0)
-        fail($sformatf("%s InitFC type %0d advertises %0d/%0d, which is infinite", tag(), t, hdr, data));
+      // 0 is infinite, for a field with nothing released before the link
+      // first came up, and for no other
+      if ((hdr == 0) != rx_hdr_infinite[PORT][t] || (data == 0) != rx_data_infinite[PORT][t])
+        fail($sformatf("%s InitFC type %0d advertises %0d/%0d, header field %0s, data field %0s", tag(), t, hdr,
+                       data, field_kind(rx_hdr_infinite[PORT][t]), field_kind(rx_data_infinite[PORT][t])));
       dut_hdr_limit[t]  = hdr;
       dut_data_limit[t] = data;
       dut_hdr_inf[t]    = hdr == 0;
       dut_data_inf[t]   = data == 0;
       fc_seen[t]        = 1;
       if (first_link) begin
-        if (hdr != (tl_rx_released_hdr[PORT][t] & 8'hFF) || data != (tl_rx_released_data[PORT][t] & 12'hFFF))
+        cover_releases(t, hdr, data);
+        if ((!rx_hdr_infinite[PORT][t] && hdr != (tl_rx_released_hdr[PORT][t] & 8'hFF))
+            || (!rx_data_infinite[PORT][t] && data != (tl_rx_released_data[PORT][t] & 12'hFFF)))
           fail($sformatf("%s InitFC type %0d advertises %0d/%0d, %0d/%0d released", tag(), t, hdr, data,
                          tl_rx_released_hdr[PORT][t], tl_rx_released_data[PORT][t]));
       end
       // After a retrain with nothing in flight, the free space: everything
       // released less everything the transaction layer has taken
       if (cfg_fc_check[PORT]) begin
-        if (hdr != ((tl_rx_released_hdr[PORT][t] - tl_rx_taken_hdr[PORT][t]) & 8'hFF)
-            || data != ((tl_rx_released_data[PORT][t] - tl_rx_taken_data[PORT][t]) & 12'hFFF))
+        if ((!rx_hdr_infinite[PORT][t] && hdr != ((tl_rx_released_hdr[PORT][t] - tl_rx_taken_hdr[PORT][t]) & 8'hFF))
+            || (!rx_data_infinite[PORT][t]
+                && data != ((tl_rx_released_data[PORT][t] - tl_rx_taken_data[PORT][t]) & 12'hFFF)))
           fail($sformatf("%s InitFC type %0d advertises %0d/%0d after a retrain, %0d/%0d released, %0d/%0d taken",
                          tag(), t, hdr, data, tl_rx_released_hdr[PORT][t], tl_rx_released_data[PORT][t],
                          tl_rx_taken_hdr[PORT][t], tl_rx_taken_data[PORT][t]));
@@ -1350,6 +1501,11 @@ module tb_port_partner #(
       end
       return;
     end
+    // an UpdateFC after an infinite InitFC carries 0 in that field
+    if (((dut_hdr_inf[t] || rx_hdr_infinite[PORT][t]) && hdr != 0)
+        || ((dut_data_inf[t] || rx_data_infinite[PORT][t]) && data != 0))
+      fail($sformatf("%s UpdateFC type %0d carries %0d/%0d, its InitFC was %0d/%0d", tag(), t, hdr, data,
+                     dut_hdr_inf[t] ? 0 : dut_hdr_limit[t], dut_data_inf[t] ? 0 : dut_data_limit[t]));
     if (!dut_hdr_inf[t])
       dut_hdr_limit[t] = hdr;
     if (!dut_data_inf[t])
@@ -1358,6 +1514,7 @@ module tb_port_partner #(
     // compared with what the transaction layer released.
     if (!first_link)
       return;
+    cover_releases(t, hdr, data);
     if (!dut_hdr_inf[t] && (((tl_rx_released_hdr[PORT][t] - hdr) & 8'hFF) >= 128))
       fail($sformatf("%s UpdateFC type %0d header %0d is ahead of the %0d released", tag(), t, hdr,
                      tl_rx_released_hdr[PORT][t]));
@@ -1428,6 +1585,73 @@ module tb_port_partner #(
       sent_at.delete();
   endfunction
 
+  // Ack bound of the interface specification (section 4), counted in the
+  // partner's L0 cycles, because the design's timers hold outside L0. The
+  // allowance covers a 72-DW TLP on an x1 link and the lane paths both ways.
+  localparam int ACK_TRANSIT_CYCLES = 150;
+
+  function automatic int ack_limit();
+    return cfg_ack_latency + 400 + ACK_TRANSIT_CYCLES;
+  endfunction
+
+  function automatic void find_late_acks();
+    int late_seqs[$];
+    foreach (sent_in_l0[k])
+      if (l0_cycles - sent_in_l0[k] > ack_limit())
+        late_seqs.push_back(k);
+    foreach (late_seqs[i]) begin
+      fail($sformatf("%s no Ack or Nak for seq %0d within %0d L0 cycles of the TLP", tag(), late_seqs[i],
+                     ack_limit()));
+      sent_in_l0.delete(late_seqs[i]);
+    end
+  endfunction
+
+  function automatic void time_acks_in_l0(int seq, bit nak);
+    int covered[$];
+    foreach (sent_in_l0[k])
+      if (seq_at_or_before(k, seq))
+        covered.push_back(k);
+    foreach (covered[i]) begin
+      if (l0_cycles - sent_in_l0[covered[i]] > partner_ack_l0_most[PORT])
+        partner_ack_l0_most[PORT] = int'(l0_cycles - sent_in_l0[covered[i]]);
+      if (l0_cycles - sent_in_l0[covered[i]] > ack_limit())
+        fail($sformatf("%s %s for seq %0d came %0d L0 cycles after the TLP, %0d allowed", tag(),
+                       nak ? "Nak" : "Ack", covered[i], l0_cycles - sent_in_l0[covered[i]], ack_limit()));
+      sent_in_l0.delete(covered[i]);
+    end
+    if (nak)
+      sent_in_l0.delete();
+  endfunction
+
+  // The design is DL_Active once it sends an UpdateFC or a TLP, which it
+  // may do only after a whole InitFC2 set
+  function automatic void design_active(bit by_tlp);
+    string what;
+    if (dut_active_seen)
+      return;
+    dut_active_seen = 1;
+    for (int t = 0; t < 3; t++)
+      last_update[t] = active_cycles;
+    if (init2_types != 3'b111 && !init_retrained) begin
+      what = by_tlp ? "a TLP" : "an UpdateFC";
+      fail($sformatf("%s design sent %s with InitFC2 of types %b only (P at bit 0)", tag(), what, init2_types));
+    end
+  endfunction
+
+  // Interface specification, section 4: UpdateFC of every type repeat within
+  // FC_UPDATE + 300 cycles, counted in the partner's L0 cycles while the
+  // design is DL_Active
+  function automatic void time_update(int t);
+    longint gap;
+    partner_updates[PORT][t]++;
+    if (last_update[t] >= 0) begin
+      gap = active_cycles - last_update[t];
+      if (gap > partner_update_gap_most[PORT][t])
+        partner_update_gap_most[PORT][t] = int'(gap);
+    end
+    last_update[t] = active_cycles;
+  endfunction
+
   function automatic void receive_dllp(logic [31:0] dw0, logic [31:0] dw1);
     logic [31:0] body;
     logic [7:0]  code;
@@ -1446,6 +1670,7 @@ module tb_port_partner #(
     if (code == DLLP_ACK || code == DLLP_NAK) begin
       if (code == DLLP_ACK)
         partner_acks_received[PORT]++;
+      time_acks_in_l0(seq, code == DLLP_NAK);
       if (code == DLLP_ACK && cfg_drop_acks[PORT] > 0) begin
         cfg_drop_acks[PORT]--;
         if (!dropped_ack_valid || seq_at_or_before(dropped_ack_seq, seq))
@@ -1478,10 +1703,20 @@ module tb_port_partner #(
     if (code[6] && (dut_active_seen || (!code[7] && dut_init2_seen)))
       fail($sformatf("%s InitFC %h after the design sent %s", tag(), code,
                      dut_active_seen ? "an UpdateFC or a TLP" : "InitFC2"));
-    if (code[7:6] == 2'b11)
+    if (code[6]) begin
+      partner_initfc_received[PORT]++;
+      note($sformatf("%s InitFC%0d type %0d from the design", tag(), code[7] ? 2 : 1, t));
+    end
+    if (code[7:6] == 2'b11) begin
       dut_init2_seen = 1;
-    if (code[7:6] == 2'b10)
-      dut_active_seen = 1;
+      init2_types[t] = 1'b1;
+      if (t == 2)
+        partner_init2_sets[PORT]++;
+    end
+    if (code[7:6] == 2'b10) begin
+      design_active(0);
+      time_update(t);
+    end
 
     case (code[7:6])
       2'b01: begin
@@ -1500,7 +1735,7 @@ module tb_port_partner #(
         if (!cfg_fc2_withhold[PORT]) begin
           fc2_seen = 1;
           if (dl_state == 2)
-            enter_dl_active();
+            try_dl_active();
         end
       end
       2'b10: begin
@@ -1508,9 +1743,8 @@ module tb_port_partner #(
           record_fc(t, body, 0);
           check_fc_grant("UpdateFC", t, body);
         end
-        if (dl_state == 2) begin
-          enter_dl_active();
-        end
+        if (dl_state == 2)
+          try_dl_active();
       end
       default: fail($sformatf("%s unknown DLLP %h from the design", tag(), code));
     endcase
@@ -1683,7 +1917,8 @@ module tb_port_partner #(
 
   function automatic void run_timers();
     int partial_seq;
-    partner_in_l0[PORT] = tx_state == T_DATA && rx_stream;
+    partner_in_l0[PORT]   = tx_state == T_DATA && rx_stream;
+    partner_unacked[PORT] = retry_q.size();
     if (recovery_hold && partner_in_l0[PORT]) begin
       recovery_hold_cycles++;
       if (recovery_hold_cycles >= RECOVERY_HOLD_CYCLES)
@@ -1691,29 +1926,75 @@ module tb_port_partner #(
     end
     partner_holding[PORT] = recovery_hold;
 
+    // The design fixes each receive credit field as finite or infinite when
+    // it first leaves DL_Inactive after core reset
     if (dl_state == 0 && tx_state == T_DATA && rx_stream) begin
       dl_state              = 1;
       init_timer            = 0;
+      init_wait             = cfg_fc1_delay[PORT];
       partner_link_up[PORT] = 1;
+      note($sformatf("%s partner in L0, FC_INIT1", tag()));
+      if (!rx_fc_fixed[PORT]) begin
+        rx_fc_fixed[PORT] = 1;
+        for (int t = 0; t < 3; t++) begin
+          rx_hdr_infinite[PORT][t]  = tl_rx_released_hdr[PORT][t] == 0;
+          rx_data_infinite[PORT][t] = tl_rx_released_data[PORT][t] == 0;
+        end
+      end
     end
 
-    if (dl_state == 1 && fc_seen[0] && fc_seen[1] && fc_seen[2]) begin
+    // timers of the design's Acks and UpdateFC
+    if (fc_update_seen != cfg_fc_update) begin
+      fc_update_seen = cfg_fc_update;
+      for (int t = 0; t < 3; t++)
+        if (last_update[t] >= 0)
+          last_update[t] = active_cycles;
+    end
+    note_releases();
+    if (partner_in_l0[PORT]) begin
+      l0_cycles++;
+      // scanned every 16 cycles to keep the runs fast
+      if (l0_cycles % 16 == 0 && sent_in_l0.size() > 0)
+        find_late_acks();
+      if (dut_active_seen) begin
+        active_cycles++;
+        check_updates();
+      end
+    end
+
+    // A negative delay holds the partner's InitFC1 until the design's set
+    // is in, so that the partner's two sets leave back to back
+    if (init_wait < 0 && fc_seen[0] && fc_seen[1] && fc_seen[2])
+      init_wait = 0;
+    if (init_wait > 0) begin
+      init_wait--;
+    end else if (dl_state == 1 && fc_seen[0] && fc_seen[1] && fc_seen[2] && fc1_queued) begin
       dl_state   = 2;
       init_timer = 0;
-      if (fc2_seen)
-        enter_dl_active();
+      active_due = fc2_seen;
     end
 
-    if (dl_state == 1 || dl_state == 2) begin
-      if (init_timer == 0 && dllp_q.size() == 0 && !(dl_state == 2 && cfg_fc2_withhold[PORT]))
+    // A set starts on entry to each state and every 160 cycles, once the
+    // DLLPs ahead of it have left
+    if ((dl_state == 1 || dl_state == 2) && init_wait == 0) begin
+      if (init_timer == 0)
+        init_due = 1;
+      if (init_due && dllp_q.size() == 0 && !(dl_state == 2 && cfg_fc2_withhold[PORT])) begin
+        init_due    = 0;
+        fc1_queued |= dl_state == 1;
+        fc2_queued |= dl_state == 2;
+        note($sformatf("%s partner InitFC%0d set queued", tag(), dl_state));
         for (int t = 0; t < 3; t++) begin
           dllp_q.push_back(fc_body(dl_state == 1 ? DLLP_INITFC1 : DLLP_INITFC2, t,
                                    int'(adv_hdr[t]), int'(adv_data[t])));
           partner_adv_hdr[PORT][t]  = adv_hdr[t];
           partner_adv_data[PORT][t] = adv_data[t];
         end
+      end
       init_timer = (init_timer + 1) % 160;
     end
+    if (dl_state == 2 && active_due)
+      try_dl_active();
 
     // A PCI Express port holds its data link timers while it trains
     if (dl_state == 3 && partner_in_l0[PORT]) begin

@@ -95,6 +95,8 @@ module tb_transaction_layer (
   int          stall_left;
   int          ready_gap;
   int          stall_clock;
+  release_t    late_q[$];
+  longint      late_due_q[$];
 
   // ==========================================================================
   // Credit release
@@ -122,11 +124,13 @@ module tb_transaction_layer (
   endfunction
 
   function automatic int releases_waiting();
-    return release_q.size();
+    return release_q.size() + late_q.size();
   endfunction
 
   function automatic void drop_releases();
-    release_q = {};
+    release_q  = {};
+    late_q     = {};
+    late_due_q = {};
     for (int p = 0; p < 8; p++)
       for (int t = 0; t < 3; t++) begin
         owed_hdr[p][t]  = 0;
@@ -136,7 +140,9 @@ module tb_transaction_layer (
 
   // Forget everything in flight, as after a core reset
   function automatic void restart_all();
-    release_q = {};
+    release_q  = {};
+    late_q     = {};
+    late_due_q = {};
     for (int p = 0; p < 8; p++) begin
       restart_port(p);
       assembly[p]   = {};
@@ -170,6 +176,7 @@ module tb_transaction_layer (
       2: return fc_type == FC_P ? 100 : 0;
       3: return fc_type == FC_P ? 20 : 40;
       4: return fc_type == FC_NP ? 50 : 25;
+      5: return fc_type == FC_NP ? 100 : 0;
       default: return 0;
     endcase
   endfunction
@@ -187,7 +194,7 @@ module tb_transaction_layer (
           return make_tlp(FC_P, pick < 50 ? 1 : 0, 0, port, 0);
         return make_tlp(FC_P, $urandom_range(1, 64), pick < 50, port, 0);
       end
-      FC_NP: return make_tlp(FC_NP, 0, pick < 30, port, 0);
+      FC_NP: return make_tlp(FC_NP, 0, profile != 5 && pick < 30, port, 0);
       default: begin
         if (profile == 3)
           return make_tlp(FC_CPL, 0, 0, port, 0);
@@ -334,6 +341,7 @@ module tb_transaction_layer (
       tl_gaps_made[port]++;
       note($sformatf("gap made in TLP id %0d of port %0d", current[port].id, port));
     end else if (driven_valid && tl_tx_ready && current[port] != null && !core_in_reset) begin
+      tl_tx_beats[port]++;
       if (current_beat[port] == 0) begin
         current[port].taken_at = now_cycle;
         tx_expect_q[port].push_back(current[port]);
@@ -412,6 +420,42 @@ module tb_transaction_layer (
   // Receive: scoreboard
   // ==========================================================================
 
+  // A finite field never lets in more than was released for it
+  function automatic void check_room(int port, int t);
+    bit    header;
+    bit    data;
+    string field;
+    if (!rx_fc_fixed[port])
+      return;
+    header = !rx_hdr_infinite[port][t] && tl_rx_taken_hdr[port][t] > tl_rx_released_hdr[port][t];
+    data   = !rx_data_infinite[port][t] && tl_rx_taken_data[port][t] > tl_rx_released_data[port][t];
+    if (!header && !data)
+      return;
+    tl_rx_overruns++;
+    field = header ? "header" : "data";
+    fail($sformatf("tl_rx port %0d type %0d TLP with no %s buffer free: %0d/%0d taken, %0d/%0d released", port, t,
+                   field, tl_rx_taken_hdr[port][t], tl_rx_taken_data[port][t],
+                   tl_rx_released_hdr[port][t], tl_rx_released_data[port][t]));
+  endfunction
+
+  // Release of a TLP's credits up to cfg_rx_release_delay cycles after it
+  // was taken
+  function automatic void release_late(int port, int t, int hdr, int data);
+    release_t entry;
+    int       place;
+    longint   due;
+    entry.port    = 3'(port);
+    entry.fc_type = 2'(t);
+    entry.hdr     = 8'(hdr);
+    entry.data    = 12'(data);
+    due           = now_cycle + $urandom_range(0, cfg_rx_release_delay);
+    place         = 0;
+    while (place < late_due_q.size() && late_due_q[place] <= due)
+      place++;
+    late_q.insert(place, entry);
+    late_due_q.insert(place, due);
+  endfunction
+
   function automatic void check_rx_tlp(int port);
     tlp_c expected;
     int   id;
@@ -451,10 +495,15 @@ module tb_transaction_layer (
       tl_rx_digests[port]++;
 
     t = fc_class(assembly[port][0]);
-    owed_hdr[port][t]  += 1;
-    owed_data[port][t] += (data_dws(assembly[port][0]) + 3) / 4;
     tl_rx_taken_hdr[port][t]  += 1;
     tl_rx_taken_data[port][t] += (data_dws(assembly[port][0]) + 3) / 4;
+    check_room(port, t);
+    if (cfg_rx_release_delay > 0) begin
+      release_late(port, t, 1, (data_dws(assembly[port][0]) + 3) / 4);
+    end else begin
+      owed_hdr[port][t]  += 1;
+      owed_data[port][t] += (data_dws(assembly[port][0]) + 3) / 4;
+    end
     if (expected.link == partner_link[port]) begin
       tl_rx_link_taken_hdr[port][t]  += 1;
       tl_rx_link_taken_data[port][t] += (data_dws(assembly[port][0]) + 3) / 4;
@@ -525,6 +574,10 @@ module tb_transaction_layer (
     for (int p = 0; p < 8; p++)
       if (!cfg_rx_withhold[p] && (owed_hdr[p][0] + owed_hdr[p][1] + owed_hdr[p][2]) > 0)
         pay_owed(p);
+    while (late_q.size() > 0 && late_due_q[0] <= now_cycle) begin
+      release_q.push_back(late_q.pop_front());
+      void'(late_due_q.pop_front());
+    end
 
     // The transaction layer is reset with the block. A credit still owed
     // would otherwise reach the cleared allocation once the reset ends, and
@@ -572,6 +625,8 @@ module tb_transaction_layer (
     ready_gap         = 0;
     stall_clock       = 0;
     release_q         = {};
+    late_q            = {};
+    late_due_q        = {};
     for (int p = 0; p < 8; p++) begin
       next_tx_id[p]   = 1;
       tlps_started[p] = 0;
