@@ -401,8 +401,9 @@ drops and one of an infinite type.
 
 A finite field that has been cut to 0 cannot be advertised, because 0 in
 InitFC means infinite. While any finite field of a port is 0, the port sends
-no InitFC, and its flow-control initialization waits until the transaction
-layer releases credits of that field.
+no InitFC. Its data link can move on to FC_INIT2 when the partner's InitFC1
+set arrives, but it stays there until it has sent a whole InitFC2 set, which
+waits until the transaction layer releases credits of that field.
 
 A release raises an UpdateFC for its type from FC_INIT1 on, because the
 partner may have recorded an InitFC formed before the release. FC_UPDATE
