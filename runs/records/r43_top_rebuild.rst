@@ -1,0 +1,59 @@
+===================================================================
+R43 murmanite_dll: rebuild on the mended RTL of release 1.0
+===================================================================
+
+The top is rebuilt from synthesis on the RTL of commit ``524519e``, which
+carries the mends of the defects of release 1.0 (data link through
+retraining, training counts, flow-control initialization and credit
+fields, Acks, replay limit and replay after a retrain, transmit block state
+and stream exit, receive egress, counters, AHB core reset). Later commits
+of the line change only the testbench, documents and records, so their RTL
+is the same. The partition is R42's, whose stamps the sources match, and
+the build runs at 8 threads by ``make murmanite_dll-final``.
+
+1 Stages
+========
+
+The stages reached are listed below beside R39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R39
+     - R43
+   * - Synthesis, standard cells
+     - 160,658 (26,378 flip-flops)
+     - 163,665 (26,558 flip-flops)
+   * - Floorplan, utilization by the plan's definition
+     - 53.7%
+     - 54.3%
+   * - Placement, utilization
+     - 54.1%
+     - 54.8%
+   * - Placement, setup WNS and TNS at SS
+     - -80.3 ps, -21.2 ns
+     - -80.3 ps, -20.6 ns
+   * - Scan flops on a chain
+     - 26,374
+     - 26,554 (4 left off, as in R39)
+
+2 Placement
+===========
+
+Before its timing repair the placement read -362.7 ps on core_clk, from
+``u_csr/port_mode[0]`` through the transmit block schedule's send decision
+and the replay control to the retry banks' enables and addresses, 15 cells
+of logic behind a port-mode fanout tree of 379 ps. The block schedule's
+stream state gained terms for a disabled port and a dropped start, and its
+lead and mark distances were also among the worst endpoints (-303 ps). The
+repair (1,351 cells resized, 49 buffers) took core_clk past the -80.3 ps of
+the transmit data ports, which the clock tree closes, as in R39. After
+detailed placement the second repair started from -133.7 ps at
+``u_rx_datapath/u_rx_lcrc/rx_ack_seq[11]`` and ended at the same -80.3 ps.
+
+.. code-block:: text
+
+   global_place: setup WNS -360.7 ps, TNS -656528.8 ps
+   repair_design: setup WNS -362.7 ps, TNS -668233.3 ps
+   place: setup WNS -80.3 ps, TNS -20602.1 ps

@@ -19,9 +19,10 @@ and the routed partition in `runs/lane_pair_routed.png`.
 
 Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
-mends of defects found in release 1.0 that are not laid out yet: the top has
-not been rebuilt from it, so the layout figures below are those of R41 and
-of its RTL, and this commit is not signed off (section 3).
+the mends of defects found in release 1.0 (section 2). The top's rebuild
+from synthesis on this RTL (R43) had not reached routing when this commit
+was made, so the layout figures below are those of R41 and of its RTL, and
+this commit is not signed off (section 3).
 
 ## 1 Targets and results
 
@@ -79,37 +80,68 @@ which is not laid out (section 2).
 
 ## 2 Status
 
-The RTL of this commit is not laid out. The top's rebuild from synthesis
-and the whole sign-off runs of both levels on it are the next work. The
-figures of section 1 are those of release 1.0, where both levels passed the
-sign-off command with the release bars, from clean clones as stated above,
-and every own script passed on R41 (floorplan checks 35 of 35, flat timing
-of both modes at SS and FF, clock figures, utilization, scan shift,
+The figures of section 1 are those of release 1.0, where both levels passed
+the sign-off command with the release bars, from clean clones as stated
+above, and every own script passed on R41 (floorplan checks 35 of 35, flat
+timing of both modes at SS and FF, clock figures, utilization, scan shift,
 four-state simulation).
 
 On a new build machine the partition was rebuilt from commit `bf7fd22`
 (R42, `runs/records/r42_partition_rebuild.rst`). It repeats R37 (setup
 +7.4 ps at SS, hold +5.8 ps at FF, 31,995 cells) and its whole run with the
-release bars ends in SIGNOFF PASS with 28 checks, on commit `2845a14`.
+release bars ends in SIGNOFF PASS with 28 checks, on commit `2845a14`. The
+partition's RTL has not changed since.
 
-The RTL mends since release 1.0 are listed below. The twelve sign-off bench
-runs pass on commit `e90c756` (`signoff run --only design,bench`: 24 of 24
-items, workload 970 transmit and 981 receive beats per kilocycle, 23,630
-cycles). The bench modes named with each mend were run once at seed 1 on
-the same commit.
+R43 rebuilds the top from synthesis on the RTL of commit `524519e`, which
+the later commits of this line leave unchanged, with the partition of R42
+(`runs/records/r43_top_rebuild.rst`). Its stages so far are listed below
+beside R39.
 
-| Mend | Bench mode, seed 1, commit `e90c756` |
+| Stage | R39 | R43 |
+|---|---|---|
+| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,665 (26,558 flip-flops) |
+| Floorplan, utilization by the plan's definition | 53.7% | 54.3% |
+| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.6 ns |
+| Scan flops on a chain | 26,374 | 26,554 |
+
+The RTL mends since release 1.0 are listed below with the bench mode that
+shows each. Every mode below fails on the RTL of release 1.0 or of commit
+`bf7fd22` and passes at seeds 1, 2 and 3 on this commit. The twelve sign-off
+runs pass on it (`signoff run --only design,bench`: 24 of 24 items,
+workload 973 transmit and 981 receive beats per kilocycle, 20,090 cycles),
+and the top's mutant check catches 26 of 30 (86.7%, bar 85%) and 18 of 20
+in control (90%, bar 70%) on commit `93b1dbc`, whose RTL is this commit's.
+
+| Mend | Bench mode |
 |---|---|
-| The data link stays DL_Active through a return to training (TS1 or EIOS in L0, framing error, lost lock, REPLAY_NUM rollover); only a cleared LINK_ENABLE bit or core reset returns it to DL_Inactive | `recovery` fails: after a framing error port 0 moved 0 TLPs one way in 1,000 cycles |
-| The TS2 count holds once eight TS2 have been received, so an early partner SDS no longer stops training | `sds_race` passes |
-| InitFC sets start on entry to FC_INIT1 and FC_INIT2, and FC_INIT2 ends only after a whole InitFC2 set has gone out | no mode of its own yet |
-| Infinite credit fields stay 0 in InitFC and UpdateFC, and a finite field cut to 0 holds InitFC back | no mode of its own yet |
-| UpdateFC types are served in turn at every FC_UPDATE, and a release in the pick cycle is not lost | no mode of its own yet |
-| An Ack request that arrives while the previous Ack is picked is served | no mode of its own yet |
-| The core reset reaches the AHB slave through one more hclk stage, and the slave clears its request under it | `ahb_cut` passes (it cannot fail in a zero-delay simulation) |
-| Ack lookups in each port's own slots, so no port starves under TLP starts | no mode of its own yet |
-| Exactly 256/N unacknowledged TLPs a port | no mode of its own yet |
-| The largest TLP is 71 DW (a 256-byte payload with a digest) | `rx_digest` passes |
+| The data link stays DL_Active through a return to training (TS1 or EIOS in L0, framing error, lost lock, REPLAY_NUM rollover), and a port with unacknowledged TLPs replays them from the oldest once it is back in L0; only a cleared LINK_ENABLE bit or core reset returns it to DL_Inactive | `recovery` |
+| The TS2 count holds once eight TS2 have been received, so an early partner SDS no longer stops training | `sds_race` |
+| FC_INIT2 ends only after a whole InitFC2 set has gone out, and InitFC sets start on entry to FC_INIT1 and FC_INIT2 | `fc_init2_exit` |
+| Infinite credit fields stay 0 in InitFC and UpdateFC, and a finite field cut to 0 holds InitFC back | `fc_infinite` |
+| UpdateFC types are served in turn at every FC_UPDATE, and a release in the pick cycle is not lost | `fc_update_short` |
+| A stream exit at SKP_INTERVAL 28 or less holds the SKP | `skp_exit` |
+| A disable, a port mode change or a return to TS1 starts the transmit block state afresh, and every return to TS1 opens with an EIEOS | `reenable`, `ppm` |
+| The core reset reaches the AHB slave through one more hclk stage, and the slave clears its request under it | `ahb_cut` (it cannot fail in a zero-delay simulation) |
+| The receive egress reads each hold-buffer macro at its own row, so one-beat TLPs leave one a cycle | `rx_burst` |
+| A port whose TLP in sequence found no room keeps rows for its replay and Naks a refused replay again | `rx_refused` |
+| An Ack request that arrives while the previous Ack is picked is served | `ack_burst` |
+| Ack lookups in each port's own slots, so no port starves under TLP starts | `ack_fairness` |
+| Exactly 256/N unacknowledged TLPs a port | `seq_limit` |
+| Every event of a receive beat is counted (two TLP verdicts, four DLLPs) | `rx_counts` |
+| DWs past `tl_rx_last_dw` are 0 | `rx_tail` |
+| The largest TLP is 71 DW (a 256-byte payload with a digest) | `rx_digest` |
+
+The partner model checks in every mode that the port sends a whole InitFC2
+set before an UpdateFC or TLP, that InitFC is 0 exactly in the fields with
+nothing released and UpdateFC 0 after an infinite InitFC, that each
+UpdateFC type repeats within FC_UPDATE + 300 cycles and each release is
+advertised within that time on the first link, that every TLP is
+acknowledged within ACK_LATENCY + 550 cycles in L0, and that the
+transaction layer never takes more than it released. The Ack bound holds
+150 cycles more than the interface specification's 400, because the bench
+cannot see when a TLP reaches the block, and the release bound at
+FC_UPDATE 0 is the bench's choice, since the interface specification gives
+none.
 
 R39 rebuilt the top from synthesis with the register names that the RTL
 comparison needs, the transmit framer of commit `d336a4f` and the die of
@@ -144,46 +176,17 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top is not rebuilt on this commit's RTL, and neither level has a
-  whole sign-off run on it (row `rebuild`).
-- Defects of release 1.0 still in the RTL, each with a bench mode that
-  fails at seed 1 on commit `e90c756` (row `release_defects`): a port that
-  must leave L0 at SKP_INTERVAL 28 or below keeps its data stream
-  (`skp_exit`), and a disable or a port mode change leaves stale transmit
-  block state (`reenable`, port 0 not in L0 1,536 cycles after its enable).
-  Their mends (commits `e732f1d` and `84e036a`) pass both modes and the
-  twelve sign-off runs, but were taken out again by commit `e236ee3`: they
-  add a mutant (bit 4 of the TS count inverted in the EIEOS decision at a
-  return to TS1) that no sign-off run catches, and the top's mutant check
-  then caught 25 of 30 against the bar of 26. Eight x1
-  ports with back-to-back 256-byte writes carry 957 `tl_tx` beats per
-  kilocycle against 970 (`tx_x1`), because the framer ends each such TLP
-  in a beat of 6 DW and so holds an x1 lane for about 73 cycles; events
-  that meet in one receive beat count once (`rx_counts`, 30 of 36 bad-LCRC
-  events); DWs past `tl_rx_last_dw` are not 0 (`rx_tail`); the receive
-  stream idles one cycle after each TLP that does not start in column 0
-  (`rx_burst`, idle in 13 of 29 cycles); a discarded TLP's replay is
-  refused again while its Nak stands (`rx_refused`); and the data link
-  move of `recovery` above. The other places where the largest TLP is
-  sized (hold-buffer rows, framer and retry sizing) were not checked.
-- Further mends were made on commits outside this line and are not in it,
-  since they have not been through the mutant check: the replay of every
-  unacknowledged TLP when a port is back in L0 after a retrain (commit
-  `da46da6`, with which `recovery` passes at seeds 1 to 4), and the
-  receive egress with one read row for each hold-buffer macro, counts of
-  every event in a beat, the Nak on a refused replay with rows kept for
-  it, and the tail DWs cleared (commits `9d960f0`, `65a7eab`, `9439679`,
-  `7f471be`, with which `rx_burst`, `rx_refused`, `rx_counts` and
-  `rx_tail` pass at seed 1; discards in `rx_pack`, `rx_mixed` and
-  `x1_stall` rise there, from 68, 63 and 75 to 134, 127 and 125 in
-  `x1_stall` at seeds 1 to 3, because the stream is still TLP-aligned).
-- Run `workload` failed at seed 3 on commit `39dffb0`: the partner's check
-  of a TLP ahead of an ordered set leaves out the spare word that the
-  framer keeps for a nullify ending, or the framer sends the TLP late;
-  which of the two is at fault was not settled. The failure reads "new TLP
-  seq 174 (23 DW) went after the ordered set". The sign-off run is seed 1,
-  which passes.
-
+- The top's rebuild on this RTL (R43) is not finished, and neither level
+  has a whole sign-off run on it (row `rebuild`).
+- Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
+  per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
+  link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
+  20 of them a port. Trials on simulation copies reached 970 only with a
+  framer that starts the next TLP in the last beat of the previous one, a
+  budget of 4 chunks a port and a pool of 32 entries, which costs a new
+  multiplexer on the framer's worst timing path and about 6,500 flip-flops
+  (`runs/records/tx_x1_pace.rst`). The workload run, with mixed sizes,
+  reads 973.
 - The receive path misses review cases R2-2 and PF-1 to PF-4: its egress
   is TLP-aligned and its hold buffer frees rows in write order, so TLPs are
   discarded and replayed under legal traffic, which the workload figure
@@ -195,17 +198,16 @@ sign-off command, so they do not stop it):
   third, with macro reads decoupled from the egress steps, discards
   nothing in any receive run at seeds 1 to 6, but takes 74,894 cells for
   the two units (the bar is 50,026), misses 1.0 GHz by 396 ps at SS on its
-  pick loop, and drops the transmit figure of `workload` to 969.
+  pick loop, and drops the transmit figure of `workload` to 969. On this
+  commit, where a port keeps rows for the replay of a refused TLP, `rx_pack`,
+  `rx_mixed` and `x1_stall` discard 60, 56 and 63, 26, 26 and 25, and 128,
+  139 and 130 TLPs at seeds 1 to 3, about twice as many as before, since
+  the kept rows narrow the room of the other ports.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
   x8 only. With eight x1 ports receiving back-to-back 256-byte writes under
-  random stalls within the bound, the hold buffer of this line discards
-  68 TLPs in 6,000 cycles, which replays recover (bench run `x1_stall`,
-  which fails).
-- Run `replay` failed at seed 2 on R37's RTL: port 1 delivered nothing for
-  1,500 cycles after a hold-buffer discard whose replay was refused again,
-  until the partner's replay timer expired. It passes at seeds 1 to 20 on
-  `d336a4f` only because the transmit order moved the traffic, and the
-  receive path above is unchanged.
+  random stalls within the bound, the hold buffer of this commit discards
+  128 to 139 TLPs in 6,000 cycles, which replays recover (bench run
+  `x1_stall`, which fails).
 - The transmit framer's held count stays zero. A probe build outside the
   repository saw it at zero at every one of the 10,078 packet boundaries
   of `workload` at seed 1, and `make formal-framer-carry` proves by
@@ -215,6 +217,15 @@ sign-off command, so they do not stop it):
   rule's compare for a held count of 7 therefore serve no function, and
   the mutant that keeps the carry count through DL_Inactive cannot be
   caught. The logic is not removed, since that changes the frozen RTL.
+
+Four mutants of the top survive the sign-off runs, which the mutant check
+allows (26 of 30 caught): the lane bus and lane resets, and the LCRC
+stage's end flag without its packet end. Reading the RTL gave, for each, a
+reason why no port behaviour can change: the end flag differs only on a
+beat of 6 DW or fewer that does not end a packet, which the sequencer never
+sends, and each reset mutant affects state that is flushed or rewritten
+before it is read. The memory rows that the lane bus mutant could write in
+its one cycle were not all traced.
 
 ## 4 Building and testing
 
@@ -226,21 +237,20 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Bench modes `recovery`, `sds_race`, `skp_exit`, `reenable`, `rx_digest`,
-`rx_burst`, `rx_refused`, `rx_counts`, `rx_tail`, `tx_x1` and `ahb_cut`
-stand outside the twelve that sign-off makes, each for one defect of release
-1.0 (section 2 gives their results). Four more bench runs stand outside
-them too. `fc_limits`
-passes at seeds 1 to 40 on commit `e8c2455` and repeats the cut phase of
-`resets` with the AHB and core resets in traffic. Three receive runs fail
-on this line's receive path (section 3): `x1_stall` (eight x1 ports,
-back-to-back 256-byte writes, random stalls within the bound), `rx_pack`
-(back-to-back TLPs of 3 to 20 and 68 DW at x8, then eight x1 ports in
-step, under one 32-cycle stall in every 700 cycles) and `rx_mixed` (x4x4,
-long writes on port 0 and 3-DW reads on port 1). At seeds 1 to 3 of commit
-`0435cff` they discard 68, 63 and 75, 38, 43 and 30, and 10, 9 and 7 TLPs
-for a full hold buffer. They run on the
-bench that sign-off builds, from the repository's root, for example
+Twenty-one bench modes stand outside the twelve that sign-off makes. Each
+of `recovery`, `sds_race`, `fc_init2_exit`, `fc_infinite`,
+`fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
+`rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
+`rx_tail`, `rx_digest` and `tx_x1` shows one defect of release 1.0
+(section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
+core resets in traffic. Three receive runs fail on this line's receive path
+(section 3): `x1_stall` (eight x1 ports, back-to-back 256-byte writes,
+random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
+and 68 DW at x8, then eight x1 ports in step, under one 32-cycle stall in
+every 700 cycles) and `rx_mixed` (x4x4, long writes on port 0 and 3-DW
+reads on port 1), which discard TLPs for a full hold buffer. At seeds 1 to
+3 of this commit every mode passes except these three and `tx_x1`. They
+run on the bench that sign-off builds, from the repository's root, for example
 `signoff run signoff/murmanite_dll.toml --only design,bench --out
 build/bench`, then `build/bench/bench/obj/bench +test=fc_limits
 +period_ns=1 +seed=1`, whose last line reads BENCH PASS or
