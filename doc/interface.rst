@@ -513,8 +513,9 @@ and that event is not counted.
 
 The timers bound the block's responses as follows. An Ack leaves within
 ACK_LATENCY + 400 cycles of its TLP's arrival, a timer replay starts within
-REPLAY_TIMEOUT + 300 cycles, an event is counted within 150 cycles, and
-UpdateFC repeats within FC_UPDATE + 300 cycles.
+REPLAY_TIMEOUT + 300 cycles, an event is counted within 150 cycles,
+UpdateFC repeats within FC_UPDATE + 300 cycles, and a release in DL_Active
+is advertised within 300 cycles, also with FC_UPDATE 0.
 
 5 Resets and link states
 ========================
