@@ -393,5 +393,5 @@ repository when the run was made.
      - +5.8 (whole run)
      - 0
      - 0 router violations
-     - 31,995 cells at synthesis, 4,517.9 um2
+     - 31,995 cells at synthesis, 4,517.9 um2; whole run again on ``64b1e19`` (mended RTL and testbench): SIGNOFF PASS, 28 checks
      - ``records/r42_partition_rebuild.rst``

@@ -58,3 +58,27 @@ the report of each whole run.
 
 The power differs because the workload's activity comes from the top's
 testbench, whose RTL changed between the two runs.
+
+4 Whole run on the mended RTL
+=============================
+
+The whole run with the release bars was made again on commit ``64b1e19``,
+whose top RTL carries the mends of the defects of release 1.0 and whose
+testbench has the runs that show them, with R42's build folder:
+
+.. code-block:: text
+
+   signoff run signoff/lane_pair.toml --release -j 4 -D build=<R42 build>
+
+It ended in SIGNOFF PASS with 28 checks after 54 minutes. The bench passed
+17 of 17 items (its runs took 41 s) and the figures are those above, with
+workload power at 15.517 mW and 973 transmit and 981 receive beats per
+kilocycle.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 2033 s
+   PASS  coverage     3 of 3 items passed, 2387 s
+   PASS  drc          3 of 3 items passed, 2844 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

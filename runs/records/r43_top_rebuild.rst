@@ -37,6 +37,12 @@ The stages reached are listed below beside R39.
    * - Scan flops on a chain
      - 26,374
      - 26,554 (4 left off, as in R39)
+   * - Clock tree: tree nets split at the blocks, hold buffers
+     - 12, 2,174
+     - 10, 2,102
+   * - Clock tree: setup WNS at SS after its repair
+     - -0.2 ps
+     - -0.2 ps (hold +4.9 ps)
 
 2 Placement
 ===========
@@ -57,3 +63,19 @@ detailed placement the second repair started from -133.7 ps at
    global_place: setup WNS -360.7 ps, TNS -656528.8 ps
    repair_design: setup WNS -362.7 ps, TNS -668233.3 ps
    place: setup WNS -80.3 ps, TNS -20602.1 ps
+
+3 Clock tree
+============
+
+The tree stage split 10 tree nets that cross a hard block, inserted 2,102
+hold buffers and ended its repair at -0.2 ps of setup at SS from -248.4 ps
+on the tree alone, as R39 did. The estimated core_clk arrivals at the top's
+registers are 441.3 to 514.6 ps at SS (spread 73.3 ps) and 246.1 to
+294.2 ps at FF (48.1 ps).
+
+.. code-block:: text
+
+   block crossings: 10 tree nets split
+   cts_tree: setup WNS -248.4 ps, TNS -107203.0 ps
+   [INFO RSZ-0032] Inserted 2102 hold buffers.
+   cts: setup WNS -0.2 ps, TNS -0.2 ps

@@ -90,7 +90,10 @@ On a new build machine the partition was rebuilt from commit `bf7fd22`
 (R42, `runs/records/r42_partition_rebuild.rst`). It repeats R37 (setup
 +7.4 ps at SS, hold +5.8 ps at FF, 31,995 cells) and its whole run with the
 release bars ends in SIGNOFF PASS with 28 checks, on commit `2845a14`. The
-partition's RTL has not changed since.
+partition's RTL has not changed since. On commit `64b1e19`, whose RTL and
+testbench are this commit's, the same whole run of the partition ends in
+SIGNOFF PASS again with 28 checks (54 minutes at 4 jobs), with its bench of
+17 items on the top's RTL and figures within those of R42.
 
 R43 rebuilds the top from synthesis on the RTL of commit `524519e`, which
 the later commits of this line leave unchanged, with the partition of R42
@@ -176,8 +179,9 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R43) is not finished, and neither level
-  has a whole sign-off run on it (row `rebuild`).
+- The top's rebuild on this RTL (R43) is not finished, and the top has no
+  whole sign-off run on it (row `rebuild`). The partition's whole run on
+  this RTL passes (section 2).
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
   link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
