@@ -1976,6 +1976,9 @@ module murmanite_dll_tb;
       return;
     end
 
+    // The rollover round keeps the transaction layer idle until the port is
+    // back, and its few replays may all arrive before the poll sees L0.
+    cfg_tl_profile[port] = 1;
     tx_before = total_tx_delivered(port);
     rx_before = tl_rx_delivered[port];
     wait_cycles(1000);
