@@ -109,7 +109,7 @@ beside R39.
 
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
-`bf7fd22` and passes at seeds 1, 2 and 3 on this commit. The twelve sign-off
+`bf7fd22` and passes at seeds 1 to 10 on this commit. The twelve sign-off
 runs pass on it (`signoff run --only design,bench`: 24 of 24 items,
 workload 973 transmit and 981 receive beats per kilocycle, 20,090 cycles),
 and the top's mutant check catches 26 of 30 (86.7%, bar 85%) and 18 of 20
@@ -253,7 +253,7 @@ random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
 and 68 DW at x8, then eight x1 ports in step, under one 32-cycle stall in
 every 700 cycles) and `rx_mixed` (x4x4, long writes on port 0 and 3-DW
 reads on port 1), which discard TLPs for a full hold buffer. At seeds 1 to
-3 of this commit every mode passes except these three and `tx_x1`. They
+10 of this commit every mode passes except these three and `tx_x1`. They
 run on the bench that sign-off builds, from the repository's root, for example
 `signoff run signoff/murmanite_dll.toml --only design,bench --out
 build/bench`, then `build/bench/bench/obj/bench +test=fc_limits
