@@ -395,3 +395,13 @@ repository when the run was made.
      - 0 router violations
      - 31,995 cells at synthesis, 4,517.9 um2; whole run again on ``64b1e19`` (mended RTL and testbench): SIGNOFF PASS, 28 checks
      - ``records/r42_partition_rebuild.rst``
+   * - R43
+     - murmanite_dll
+     - ``make murmanite_dll-final`` from synthesis on the mended RTL of ``524519e`` (later commits change no RTL); partition of R42
+     - -80.3 at placement (``tx_data`` outputs), -0.2 after the tree, -275.1 at global route before its repair (-170.5 on core_clk)
+     - -20.6 at placement
+     - +4.9 at the tree
+     - 0 (global route, 0 congested edges)
+     - not routed; the repair on global route was running when the record was written
+     - 163,665 cells at synthesis
+     - ``records/r43_top_rebuild.rst``

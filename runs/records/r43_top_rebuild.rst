@@ -43,6 +43,12 @@ The stages reached are listed below beside R39.
    * - Clock tree: setup WNS at SS after its repair
      - -0.2 ps
      - -0.2 ps (hold +4.9 ps)
+   * - Global route
+     - no overflow
+     - no overflow, 0 congested edges, 859 s
+   * - Global route, before its repair: setup WNS at SS, worst core_clk endpoint
+     - not recorded
+     - -275.1 ps (``tx_data`` outputs), -170.5 ps on core_clk (``g_row[0].u_lane_bus/rx_beat_data[188]``)
 
 2 Placement
 ===========
@@ -79,3 +85,36 @@ registers are 441.3 to 514.6 ps at SS (spread 73.3 ps) and 246.1 to
    cts_tree: setup WNS -248.4 ps, TNS -107203.0 ps
    [INFO RSZ-0032] Inserted 2102 hold buffers.
    cts: setup WNS -0.2 ps, TNS -0.2 ps
+
+4 Global route
+==============
+
+The shift-mode repair after the tree added 1,013 cells and left +556.2 ps
+of setup and +9.9 ps of hold in shift. Global routing took 859 s and ended
+with no overflow and no congested edge. The nets crossing a macro column use
+at most 26.3% of its free M2, M4 and M6 tracks (``u_rx_hold3``). Before the
+repair on global-route parasitics the report with both corners loaded read
+the figures below. The ``tx_data`` rows (-275.1 ps of setup at SS and
+-239.7 ps of hold at FF) are the outputs against their forwarded clocks,
+which a session with both corners loaded misjudges (record R37), and the
+worst core_clk setup endpoint is -170.5 ps at the lane bus's receive beat.
+
+.. code-block:: text
+
+   global route: 859 s
+   global route: 0 congested edges
+   corner   check      WNS ps       TNS ps
+   ss       setup      -275.1    -171048.5
+   ss       hold        -28.2      -5919.4
+   ff       setup       -30.3      -6488.7
+   ff       hold       -239.7     -64869.4
+
+5 Not done
+==========
+
+The repair on global-route parasitics was running when this record was
+written. Its slew and wire-length pass, with 175,282 nets to check, had not
+ended 90 minutes after the stage started at 8 threads. Detailed route, the
+ECO stages, the final stage, the whole run of the top and the own scripts on
+R43 are not done, so no figure of this record is a sign-off figure. The
+placed top is in ``runs/r43_murmanite_dll_placed.png``.

@@ -106,6 +106,13 @@ beside R39.
 | Floorplan, utilization by the plan's definition | 53.7% | 54.3% |
 | Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.6 ns |
 | Scan flops on a chain | 26,374 | 26,554 |
+| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,102, -0.2 ps |
+| Global route | no overflow | no overflow, 0 congested edges |
+| Repair on global-route parasitics | +6.8 ps (5,401 s and a second pass of 2,629 s) | running when this commit was made |
+
+Detailed route, the ECO stages, the final stage and the top's whole run on
+this RTL are the next work. The placed top of R43 is in
+`runs/r43_murmanite_dll_placed.png`.
 
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
