@@ -410,7 +410,9 @@ module dllp_tx
   assign pick_state = dl_state[next_port];
 
   // InitFC only outside DL_Active and UpdateFC only in it, so that the
-  // partner never sees an InitFC after an UpdateFC
+  // partner never sees an InitFC after an UpdateFC. In the cycle of a state
+  // change the pending set still belongs to the old state, so no InitFC is
+  // picked until it has been reloaded.
   always_comb begin
     pick_valid = 1'b1;
     pick_early = 1'b0;
@@ -420,7 +422,8 @@ module dllp_tx
       pick_kind = KIND_NAK;
     end else if (ack_pending[next_port]) begin
       pick_kind = KIND_ACK;
-    end else if ((init_pending[next_port] != 3'd0) && !init_hold[next_port] && (pick_state != DL_ACTIVE)) begin
+    end else if ((init_pending[next_port] != 3'd0) && !init_hold[next_port] && (pick_state != DL_ACTIVE)
+                 && (pick_state == state_seen[next_port])) begin
       pick_type = init_pending[next_port][0] ? 2'd0 : (init_pending[next_port][1] ? 2'd1 : 2'd2);
       pick_kind = KIND_INIT + {1'b0, pick_type};
     end else if ((update_pending[next_port] != 3'd0) && (pick_state == DL_ACTIVE)) begin
