@@ -505,7 +505,8 @@ answer OKAY. Writes to read-only registers are ignored.
        whose STP length disagrees with its header is malformed: it is
        acknowledged, dropped and counted, and its credits are not returned.
        An STP longer than the largest TLP is either dropped in the same way
-       or taken as a framing error.
+       or taken as a framing error. In the second case each replay of that
+       TLP retrains the port again, until its LINK_ENABLE bit is cleared.
 
 Bits that no field names read 0. PORT_STATUS of ports N and above reads 0. A
 counter that is written in the same cycle as one of its events is cleared,

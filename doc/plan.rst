@@ -451,9 +451,12 @@ view, so they carry a 10% derate, and every figure that rests on them is an
 estimate.
 
 The largest payload is 256 bytes in every port configuration. A TLP of that
-size takes 71 DW on the link with a digest and at most 10 rows of the hold
-buffer, so the 128 rows hold one such TLP for each of eight ports with 38
-rows left for the verdict window and the 32-cycle ready stall.
+size takes 71 DW on the link with its digest. Each DW is stored in the column
+of its beat position, so such a TLP spans at most 10 beats and takes at most
+10 rows of the hold buffer, and one such TLP for each of eight ports takes 80
+of the 128 rows. A TLP is admitted only while 10 rows beyond those already
+claimed are free, so 38 rows are left for the verdict window and the 32-cycle
+ready stall.
 
 6 Reset and test
 ================
