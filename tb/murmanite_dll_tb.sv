@@ -2859,6 +2859,74 @@ module murmanite_dll_tb;
     fc_init2_exit_phase("x8", 0);
   endtask
 
+  // The x8 link is disabled and enabled again once for every round of
+  // tests/cases/fc_init2_order.hex. On each link the partner holds its
+  // InitFC1 set until the design's second InitFC1-P is in, and then for the
+  // round's delay. The design repeats its set every 64 cycles, so a delay
+  // counted from a repeated set, and stepped by one cycle, moves the
+  // design's entry to FC_INIT2 across the points of a later set. The
+  // partner checks on every link that the design's InitFC2 start with P and
+  // that P, NP and Cpl go out in that order before its first UpdateFC.
+  // FC_UPDATE is cut to 20 cycles so that the first UpdateFC follows
+  // DL_Active closely.
+  logic [15:0] order_words [128];
+
+  task automatic wait_design_active(string phase, int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (!partner_design_active[0] && waited < timeout_cycles) begin
+      wait_cycles(5);
+      waited += 5;
+    end
+    if (!partner_design_active[0])
+      fail($sformatf("%s: no UpdateFC or TLP from the design %0d cycles after its enable", phase, waited));
+  endtask
+
+  task automatic run_fc_init2_order();
+    string phase;
+    int    rounds;
+    int    delay;
+    int    gap;
+    int    failed;
+    int    cut_sets;
+    order_words = '{default: '1};
+    $readmemh("tests/cases/fc_init2_order.hex", order_words);
+    rounds = int'(order_words[0]);
+    if (rounds == 0 || 1 + 2 * rounds > $size(order_words)) begin
+      fail("tests/cases/fc_init2_order.hex holds no valid round count");
+      return;
+    end
+
+    configure(0);
+    cfg_expect_retrain[0] = 1;
+    write_fc_update(20);
+    bring_up(6000);
+    wait_design_active("first link", 1000);
+
+    for (int round = 0; round < rounds; round++) begin
+      delay                   = int'(order_words[1 + 2 * round]);
+      gap                     = int'(order_words[2 + 2 * round]);
+      phase                   = $sformatf("partner InitFC1 %0d cycles after the second set", delay);
+      failed                  = error_count;
+      cut_sets                = partner_fc1_cut_sets[0];
+      cfg_fc1_repeat_delay[0] = delay;
+      u_ahb.write(REG_LINK_ENABLE, 32'd0);
+      partner_cut[0]++;
+      wait_cycles(gap);
+      u_ahb.write(REG_LINK_ENABLE, 32'd1);
+      wait_design_active(phase, 1500);
+      expect_ports_back(phase, 100);
+      $display("%s: design InitFC1 set %0s, %0d checks failed", phase,
+               partner_fc1_cut_sets[0] > cut_sets ? "unfinished" : "whole", error_count - failed);
+    end
+
+    // coverage of the sweep
+    if (partner_fc1_cut_sets[0] == 0)
+      fail("no link entered FC_INIT2 with the design's InitFC1 set unfinished");
+    $display("%0d of %0d links entered FC_INIT2 with the design's InitFC1 set unfinished", partner_fc1_cut_sets[0],
+             rounds + 1);
+  endtask
+
   // Posted credits are infinite and the others finite. The transaction
   // layer releases the credits of every TLP up to 1,500 cycles after taking
   // it, posted ones included, and the design must keep advertising 0 for
@@ -3295,6 +3363,7 @@ module murmanite_dll_tb;
       "tx_x1":        run_tx_x1();
       "ahb_cut":      run_ahb_cut();
       "fc_init2_exit": run_fc_init2_exit();
+      "fc_init2_order": run_fc_init2_order();
       "fc_infinite":  run_fc_infinite();
       "fc_update_short": run_fc_update_short();
       "ack_burst":    run_ack_burst();

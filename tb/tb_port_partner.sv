@@ -164,11 +164,15 @@ module tb_port_partner #(
 
   // flow-control initialization and credit releases of the design
   int          init_wait;
+  bit          repeat_hold;
+  int          init1_p_count;
   bit          fc1_queued;
   bit          fc2_queued;
   bit          init_due;
   bit          active_due;
   bit [2:0]    init2_types;
+  int          init2_in_order;
+  int          init1_last;
   bit          init_retrained;
   longint      active_cycles;
   int          fc_update_seen;
@@ -274,11 +278,15 @@ module tb_port_partner #(
     recovery_hold     = 0;
     resume_pending    = 0;
     init_wait         = 0;
+    repeat_hold       = 0;
+    init1_p_count     = 0;
     fc1_queued        = 0;
     fc2_queued        = 0;
     init_due          = 0;
     active_due        = 0;
     init2_types       = '0;
+    init2_in_order    = 0;
+    init1_last        = -1;
     init_retrained    = 0;
     active_cycles     = 0;
     sent_at.delete();
@@ -307,8 +315,9 @@ module tb_port_partner #(
     end
     mark_lossy();
     partner_link[PORT]++;
-    partner_link_up[PORT]   = 0;
-    partner_dl_active[PORT] = 0;
+    partner_link_up[PORT]       = 0;
+    partner_dl_active[PORT]     = 0;
+    partner_design_active[PORT] = 0;
     tl_port_restart[PORT]++;
   endfunction
 
@@ -449,6 +458,9 @@ module tb_port_partner #(
     train_ts2_last = 0;
     reset_link_layer();
     leave_stream("link disabled");
+    // Nothing of the next link is on the wire yet, so none of its InitFC2
+    // can have been cut
+    init_retrained = 0;
   endfunction
 
   // ==========================================================================
@@ -1644,18 +1656,36 @@ module tb_port_partner #(
   endfunction
 
   // The design is DL_Active once it sends an UpdateFC or a TLP, which it
-  // may do only after a whole InitFC2 set
+  // may do only after a whole InitFC2 set, sent as P, NP and Cpl in that
+  // order
   function automatic void design_active(bit by_tlp);
     string what;
     if (dut_active_seen)
       return;
-    dut_active_seen = 1;
+    dut_active_seen             = 1;
+    partner_design_active[PORT] = 1;
     for (int t = 0; t < 3; t++)
       last_update[t] = active_cycles;
-    if (init2_types != 3'b111 && !init_retrained) begin
-      what = by_tlp ? "a TLP" : "an UpdateFC";
+    what = by_tlp ? "a TLP" : "an UpdateFC";
+    if (init2_types != 3'b111 && !init_retrained)
       fail($sformatf("%s design sent %s with InitFC2 of types %b only (P at bit 0)", tag(), what, init2_types));
+    else if (init2_in_order < 3 && !init_retrained)
+      fail($sformatf("%s design sent %s before InitFC2 P, NP and Cpl in that order (%0d of them in order)", tag(),
+                     what, init2_in_order));
+  endfunction
+
+  // InitFC2 of the design, in the order of the link. A set starts on entry
+  // to FC_INIT2, so the first InitFC2 of a link is InitFC2-P. A retrain
+  // before DL_Active may cut any of them on the wire.
+  function automatic void order_init2(int t);
+    if (!dut_init2_seen) begin
+      if (init1_last == 0 || init1_last == 1)
+        partner_fc1_cut_sets[PORT]++;
+      if (t != 0 && !init_retrained)
+        fail($sformatf("%s first InitFC2 of the link is of type %0d, InitFC2-P expected", tag(), t));
     end
+    if (t == init2_in_order)
+      init2_in_order++;
   endfunction
 
   // Interface specification, section 4: UpdateFC of every type repeat within
@@ -1727,7 +1757,13 @@ module tb_port_partner #(
       partner_initfc_received[PORT]++;
       note($sformatf("%s InitFC%0d type %0d from the design", tag(), code[7] ? 2 : 1, t));
     end
+    if (code[7:6] == 2'b01) begin
+      init1_last = t;
+      if (t == 0)
+        init1_p_count++;
+    end
     if (code[7:6] == 2'b11) begin
+      order_init2(t);
       dut_init2_seen = 1;
       init2_types[t] = 1'b1;
       if (t == 2)
@@ -1951,7 +1987,8 @@ module tb_port_partner #(
     if (dl_state == 0 && tx_state == T_DATA && rx_stream) begin
       dl_state              = 1;
       init_timer            = 0;
-      init_wait             = cfg_fc1_delay[PORT];
+      repeat_hold           = cfg_fc1_repeat_delay[PORT] >= 0;
+      init_wait             = repeat_hold ? -1 : cfg_fc1_delay[PORT];
       partner_link_up[PORT] = 1;
       note($sformatf("%s partner in L0, FC_INIT1", tag()));
       if (!rx_fc_fixed[PORT]) begin
@@ -1983,8 +2020,14 @@ module tb_port_partner #(
     end
 
     // A negative delay holds the partner's InitFC1 until the design's set
-    // is in, so that the partner's two sets leave back to back
-    if (init_wait < 0 && fc_seen[0] && fc_seen[1] && fc_seen[2])
+    // is in, so that the partner's two sets leave back to back. A repeat
+    // delay counts from the design's second InitFC1-P instead, which is
+    // timed by the design's 64-cycle repeat and not by its entry to L0.
+    if (repeat_hold && init1_p_count >= 2) begin
+      repeat_hold = 0;
+      init_wait   = cfg_fc1_repeat_delay[PORT];
+    end
+    if (init_wait < 0 && !repeat_hold && fc_seen[0] && fc_seen[1] && fc_seen[2])
       init_wait = 0;
     if (init_wait > 0) begin
       init_wait--;
