@@ -566,8 +566,9 @@ At the first L0 after the LINK_ENABLE bit is set, the data link leaves
 DL_Inactive. It sends InitFC1 for posted, non-posted and completion credits,
 in that order, until it has received InitFC1 or InitFC2 of all three types,
 and then InitFC2 in the same way. A set starts on entry to FC_INIT1 and to
-FC_INIT2, and is repeated every 64 cycles once the previous set is out. The
-data link enters DL_Active once it has sent a whole InitFC2 set and has
+FC_INIT2. Each further set starts at the next tick of a free-running 64-cycle
+timer after the previous set is out, so the second set can follow the first
+by fewer than 64 cycles. The data link enters DL_Active once it has sent a whole InitFC2 set and has
 received an InitFC2, an UpdateFC or a TLP. An InitFC2 received in FC_INIT1
 counts.
 
