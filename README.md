@@ -116,17 +116,19 @@ this RTL are the next work. The placed top of R43 is in
 
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
-`bf7fd22` and passes at seeds 1 to 10 on this commit. The twelve sign-off
-runs pass on it (`signoff run --only design,bench`: 24 of 24 items,
-workload 973 transmit and 981 receive beats per kilocycle, 20,090 cycles),
-and the top's mutant check catches 26 of 30 (86.7%, bar 85%) and 18 of 20
-in control (90%, bar 70%) on commit `93b1dbc`, whose RTL is this commit's.
+`bf7fd22` (`fc_init2_order` on that of commit `c836810`) and passes at
+seeds 1 to 10 on this commit. The twelve sign-off runs pass on it (`signoff
+run --only design,bench`: 24 of 24 items, workload 973 transmit and 981
+receive beats per kilocycle, 20,090 cycles), and the top's mutant check
+catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in control (90%, bar 70%) on
+commit `718aadb`, whose RTL is this commit's.
 
 | Mend | Bench mode |
 |---|---|
 | The data link stays DL_Active through a return to training (TS1 or EIOS in L0, framing error, lost lock, REPLAY_NUM rollover), and a port with unacknowledged TLPs replays them from the oldest once it is back in L0; only a cleared LINK_ENABLE bit or core reset returns it to DL_Inactive | `recovery` |
 | The TS2 count holds once eight TS2 have been received, so an early partner SDS no longer stops training | `sds_race` |
 | FC_INIT2 ends only after a whole InitFC2 set has gone out, and InitFC sets start on entry to FC_INIT1 and FC_INIT2 | `fc_init2_exit` |
+| No InitFC is picked in the cycle of a data link state change, so an InitFC2 set opens with InitFC2-P and goes out whole before DL_Active | `fc_init2_order` |
 | Infinite credit fields stay 0 in InitFC and UpdateFC, and a finite field cut to 0 holds InitFC back | `fc_infinite` |
 | UpdateFC types are served in turn at every FC_UPDATE, and a release in the pick cycle is not lost | `fc_update_short` |
 | A stream exit at SKP_INTERVAL 28 or less holds the SKP | `skp_exit` |
@@ -141,8 +143,9 @@ in control (90%, bar 70%) on commit `93b1dbc`, whose RTL is this commit's.
 | DWs past `tl_rx_last_dw` are 0 | `rx_tail` |
 | The largest TLP is 71 DW (a 256-byte payload with a digest) | `rx_digest` |
 
-The partner model checks in every mode that the port sends a whole InitFC2
-set before an UpdateFC or TLP, that InitFC is 0 exactly in the fields with
+The partner model checks in every mode that the port's first InitFC2 of each
+link is InitFC2-P and that it sends InitFC2-P, InitFC2-NP and InitFC2-Cpl in
+that order before an UpdateFC or TLP, that InitFC is 0 exactly in the fields with
 nothing released and UpdateFC 0 after an infinite InitFC, that each
 UpdateFC type repeats within FC_UPDATE + 300 cycles and each release is
 advertised within that time on the first link, that every TLP is
@@ -248,8 +251,8 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Twenty-one bench modes stand outside the twelve that sign-off makes. Each
-of `recovery`, `sds_race`, `fc_init2_exit`, `fc_infinite`,
+Twenty-two bench modes stand outside the twelve that sign-off makes. Each
+of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
 `rx_tail`, `rx_digest` and `tx_x1` shows one defect of release 1.0
