@@ -402,6 +402,16 @@ repository when the run was made.
      - -20.6 at placement
      - +4.9 at the tree
      - 0 (global route, 0 congested edges)
-     - not routed; the repair on global route was running when the record was written
+     - repair on global route +10.1 setup at SS and +5.0 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (3,908 s); ECO stage started, stopped at a session's end
      - 163,665 cells at synthesis
      - ``records/r43_top_rebuild.rst``
+   * - R44
+     - murmanite_dll
+     - ``make murmanite_dll-final`` from synthesis on the RTL of ``ae5a0ca`` (InitFC2 order mend); partition of R42
+     - -80.3 at placement (``tx_data`` outputs), -0.2 after the tree
+     - -20.4 at placement
+     - +1.0 at the tree
+     - 0 (global route, 0 congested edges)
+     - not routed; the repair on global route was running when the record was written
+     - 163,722 cells at synthesis
+     - ``records/r44_top_rebuild.rst``

@@ -109,12 +109,51 @@ worst core_clk setup endpoint is -170.5 ps at the lane bus's receive beat.
    ff       setup       -30.3      -6488.7
    ff       hold       -239.7     -64869.4
 
-5 Not done
-==========
+5 Repair on global route
+========================
 
-The repair on global-route parasitics was running when this record was
-written. Its slew and wire-length pass, with 175,282 nets to check, had not
-ended 90 minutes after the stage started at 8 threads. Detailed route, the
-ECO stages, the final stage, the whole run of the top and the own scripts on
-R43 are not done, so no figure of this record is a sign-off figure. The
-placed top is in ``runs/r43_murmanite_dll_placed.png``.
+The repair on global-route parasitics was stopped at a session's end and
+run again from the clock tree database, with the same global route (0
+congested edges). It took 8,982 s at 8 threads: the slew and wire-length
+pass buffered 2,355 nets with 2,984 buffers, the setup repair went from
+-106.7 ps at ``u_rx_framer/s5_dllp_body[12]`` to +10.0 ps in its running
+estimate, and the hold repair went from -40.2 ps at the partition pin
+``u_pair1/tx_beat_data[127]`` to +5.0 ps with 277 buffers. After detailed
+placement the estimate read -50.0 ps. The fresh global route then read
+-93.4 ps at ``u_tx_lcrc/c_data[230]`` (R39: -27.9 ps), and its repair ended
+at +10.1 ps of setup at SS and +5.0 ps of hold at FF in 1,777 s, with 458
+cells resized, 14 buffers and 406 hold buffers.
+
+.. code-block:: text
+
+   global route repair: 8982 s
+   groute_repair_incremental: setup WNS -50.0 ps, TNS -2565.2 ps
+   groute_fresh: setup WNS -93.4 ps, TNS -18154.2 ps
+   fresh global route repair: 1777 s
+   groute_repair: setup WNS 10.1 ps, TNS 0.0 ps
+
+The detailed-route session first repaired shift-mode hold, from -37.3 ps
+at FF with 374 buffers, and then routed in detail at 14 threads. The
+router's violations fell from 48,965 after the first pass to 5,386, 3,296
+and 5, and the route ended with none and no antenna fault after 3,908 s
+(R39: 1,715 s).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48965.
+   [INFO DRT-0199]   Number of violations = 5386.
+   [INFO DRT-0199]   Number of violations = 3296.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed route 3908 s, 0 DRC violations
+   eco: antenna check 0 nets
+
+6 Superseded
+============
+
+One more RTL mend (the InitFC2 order, commit ``ae5a0ca``) came while this
+repair ran, so the top is rebuilt from synthesis again as R44
+(``runs/records/r44_top_rebuild.rst``). R43 went on through detailed
+route as a trial of the later stages on a netlist that differs from R44's
+only by that mend. Its ECO stage was started and stopped at a session's
+end. No whole run of the top was made on R43.

@@ -1,0 +1,94 @@
+===================================================================
+R44 murmanite_dll: rebuild with the InitFC2 order mend
+===================================================================
+
+The top is rebuilt from synthesis on the RTL of commit ``ae5a0ca``. It is
+R43's RTL with one more mend in the data link transmit unit: no InitFC is
+picked in the cycle in which a port's data link state changes, so that an
+InitFC2 set opens with InitFC2-P (bench mode ``fc_init2_order``). R43 was
+still in its repair on global route when the mend was made, so its layout
+cannot be signed off for this RTL. The partition is R42's, copied into the
+build folder, whose stamps the sources match. The build runs at 8 threads
+by ``make murmanite_dll-final``.
+
+1 Stages
+========
+
+The stages reached are listed below beside R43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R43
+     - R44
+   * - Synthesis, standard cells
+     - 163,665 (26,558 flip-flops)
+     - 163,722 (26,558 flip-flops)
+   * - Floorplan, utilization by the plan's definition
+     - 54.3%
+     - 54.3%
+   * - Placement, setup WNS and TNS at SS
+     - -80.3 ps, -20.6 ns
+     - -80.3 ps, -20.4 ns
+   * - Scan flops on a chain
+     - 26,554 (4 left off)
+     - 26,554 (4 left off)
+   * - Clock tree: tree nets split at the blocks, hold buffers
+     - 10, 2,102
+     - 12, 2,155
+   * - Clock tree: setup WNS at SS after its repair
+     - -0.2 ps
+     - -0.2 ps
+   * - Clock tree: core_clk arrival spread at the top's registers, SS and FF
+     - 73.3 ps, 48.1 ps
+     - 82.9 ps, 54.3 ps
+
+As in R43, the placement read -362.7 ps before its repair, on the path from
+``u_csr/port_mode[0]`` to the retry banks' enables
+(``u_retry_buffer/bank_ce[0]``), and the repair ended at the -80.3 ps of the
+``tx_data`` outputs, which the clock tree closes.
+
+.. code-block:: text
+
+   global_place: setup WNS -362.7 ps, TNS -715815.1 ps
+   repair_design: setup WNS -365.9 ps, TNS -730512.0 ps
+   place: setup WNS -80.3 ps, TNS -20403.3 ps
+   block crossings: 12 tree nets split
+   cts_tree: setup WNS -248.6 ps, TNS -90249.8 ps
+   [INFO RSZ-0032] Inserted 2155 hold buffers.
+   cts: setup WNS -0.2 ps, TNS -0.3 ps
+
+The clock tree's estimated core_clk arrivals at the top's registers are
+432.3 to 515.2 ps at SS and 242.9 to 297.2 ps at FF. The spread is wider
+than R43's by 9.6 ps at SS; the limit of 100 ps applies to the routed
+hierarchy, where R41 measured 93.8 ps.
+
+2 Global route
+==============
+
+The shift-mode repair after the tree added 1,021 cells and left +575.6 ps
+of setup in shift. Global routing took 779 s and ended with no overflow and
+no congested edge. The nets crossing a macro column use at most 25.8% of
+its free M2, M4 and M6 tracks (``u_rx_hold3``). Before the repair the report
+with both corners loaded read the figures below, where the ``tx_data``
+outputs give the setup row at SS and the hold row at FF, as in R43.
+
+.. code-block:: text
+
+   global route: 779 s
+   global route: 0 congested edges
+   corner   check      WNS ps       TNS ps
+   ss       setup      -269.8    -286282.7
+   ss       hold        -27.8      -5789.3
+   ff       setup       -27.8      -6001.0
+   ff       hold       -234.4     -66729.4
+
+3 Not done
+==========
+
+The repair on global-route parasitics was running when this record was
+written. In R43 the same repair took 8,982 s and its second pass on a fresh
+global route 1,777 s. Detailed route, the ECO stages, the final stage, the
+whole run of the top and the own scripts on R44 are not done, so no figure
+of this record is a sign-off figure.

@@ -20,9 +20,9 @@ and the routed partition in `runs/lane_pair_routed.png`.
 Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
 the mends of defects found in release 1.0 (section 2). The top's rebuild
-from synthesis on this RTL (R43) had not reached routing when this commit
-was made, so the layout figures below are those of R41 and of its RTL, and
-this commit is not signed off (section 3).
+from synthesis on this RTL (R44) had not ended its repair on global route
+when this commit was made, so the layout figures below are those of R41 and
+of its RTL, and this commit is not signed off (section 3).
 
 ## 1 Targets and results
 
@@ -95,24 +95,28 @@ testbench are this commit's, the same whole run of the partition ends in
 SIGNOFF PASS again with 28 checks (54 minutes at 4 jobs), with its bench of
 17 items on the top's RTL and figures within those of R42.
 
-R43 rebuilds the top from synthesis on the RTL of commit `524519e`, which
-the later commits of this line leave unchanged, with the partition of R42
-(`runs/records/r43_top_rebuild.rst`). Its stages so far are listed below
-beside R39.
+R43 rebuilt the top from synthesis on the RTL of commit `524519e`, with the
+partition of R42 (`runs/records/r43_top_rebuild.rst`). One more mend, the
+order of the InitFC2 set (commit `ae5a0ca`), was made before R43's repair
+on global route had ended, so R44 rebuilds the top from synthesis on the
+RTL of this commit, with the same partition
+(`runs/records/r44_top_rebuild.rst`). R43 went on to detailed route as a
+trial of the later stages. The stages reached are listed below beside R39.
 
-| Stage | R39 | R43 |
-|---|---|---|
-| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,665 (26,558 flip-flops) |
-| Floorplan, utilization by the plan's definition | 53.7% | 54.3% |
-| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.6 ns |
-| Scan flops on a chain | 26,374 | 26,554 |
-| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,102, -0.2 ps |
-| Global route | no overflow | no overflow, 0 congested edges |
-| Repair on global-route parasitics | +6.8 ps (5,401 s and a second pass of 2,629 s) | running when this commit was made |
+| Stage | R39 | R43 | R44 |
+|---|---|---|---|
+| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,665 (26,558 flip-flops) | 163,722 (26,558 flip-flops) |
+| Floorplan, utilization by the plan's definition | 53.7% | 54.3% | 54.3% |
+| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.6 ns | -80.3 ps, -20.4 ns |
+| Scan flops on a chain | 26,374 | 26,554 | 26,554 |
+| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,102, -0.2 ps | 2,155, -0.2 ps |
+| Global route | no overflow | no overflow, 0 congested edges | no overflow, 0 congested edges |
+| Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | +10.1 ps, +5.0 ps (8,982 s and a second pass of 1,777 s) | running when this commit was made |
+| Detailed route | no violation (1,715 s) | no violation, no antenna fault (3,908 s) | not reached |
 
-Detailed route, the ECO stages, the final stage and the top's whole run on
-this RTL are the next work. The placed top of R43 is in
-`runs/r43_murmanite_dll_placed.png`.
+The repair on global route, detailed route, the ECO stages, the final stage
+and the top's whole run on R44 are the next work. The placed top of R43 is
+in `runs/r43_murmanite_dll_placed.png`.
 
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
@@ -189,7 +193,7 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R43) is not finished, and the top has no
+- The top's rebuild on this RTL (R44) is not finished, and the top has no
   whole sign-off run on it (row `rebuild`). The partition's whole run on
   this RTL passes (section 2).
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
