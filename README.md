@@ -90,8 +90,9 @@ On a new build machine the partition was rebuilt from commit `bf7fd22`
 (R42, `runs/records/r42_partition_rebuild.rst`). It repeats R37 (setup
 +7.4 ps at SS, hold +5.8 ps at FF, 31,995 cells) and its whole run with the
 release bars ends in SIGNOFF PASS with 28 checks, on commit `2845a14`. The
-partition's RTL has not changed since. On commit `64b1e19`, whose RTL and
-testbench are this commit's, the same whole run of the partition ends in
+partition's RTL has not changed since. On commit `64b1e19`, whose
+partition RTL is this commit's (its top RTL and testbench lack only the
+InitFC2 order mend and its checks), the same whole run of the partition ends in
 SIGNOFF PASS again with 28 checks (54 minutes at 4 jobs), with its bench of
 17 items on the top's RTL and figures within those of R42.
 
