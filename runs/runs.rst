@@ -402,7 +402,7 @@ repository when the run was made.
      - -20.6 at placement
      - +4.9 at the tree
      - 0 (global route, 0 congested edges)
-     - repair on global route +10.1 setup at SS and +5.0 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (3,908 s); ECO stage started, stopped at a session's end
+     - repair on global route +10.1 setup at SS and +5.0 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (3,908 s); routed and extracted before the ECO's repair -119.7 setup at SS (``u_tx_ingress/i_shape_err``) and -4.3 hold at FF; ECO stage stopped at a session's end
      - 163,665 cells at synthesis
      - ``records/r43_top_rebuild.rst``
    * - R44

@@ -155,5 +155,17 @@ One more RTL mend (the InitFC2 order, commit ``ae5a0ca``) came while this
 repair ran, so the top is rebuilt from synthesis again as R44
 (``runs/records/r44_top_rebuild.rst``). R43 went on through detailed
 route as a trial of the later stages on a netlist that differs from R44's
-only by that mend. Its ECO stage was started and stopped at a session's
-end. No whole run of the top was made on R43.
+only by that mend. Its ECO stage read the routed and extracted database
+before its repair as below (R39: -36.0 ps of setup at SS and -11.0 ps of
+hold at FF), with the worst setup endpoint at the transmit ingress's
+``i_shape_err`` register, and was stopped at a session's end before its
+repair had ended. No whole run of the top was made on R43.
+
+.. code-block:: text
+
+   eco_extracted: setup WNS -119.7 ps, TNS -2277.6 ps
+   corner   check      WNS ps       TNS ps
+   ss       setup      -119.7      -2277.6
+   ss       hold         15.5          0.0
+   ff       setup       174.9          0.0
+   ff       hold         -4.3        -75.2
