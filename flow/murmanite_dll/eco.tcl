@@ -236,7 +236,9 @@ for {set round 0} {$round < $clock_delay_limit} {incr round} {
     }
 
     set block  [ord::get_db_block]
-    set iterm  [$block findITerm [get_full_name $clock_pin]]
+    # The pin is taken from the timer's object, since a register name that
+    # the timer escapes is not found by name in the database (R43).
+    set iterm  [sta::sta_to_db_pin $clock_pin]
     set net    [$iterm getNet]
     set name   clock_delay_[llength $added_cells]
     lift_dont_touch [list $net [$iterm getInst]] {
@@ -284,7 +286,7 @@ set text [sta::redirect_string_end]
 set far_loads [dict create]
 foreach line [split $text "\n"] {
   if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       dict lappend far_loads [[$iterm getNet] getName] $iterm
     }
