@@ -61,7 +61,7 @@ $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.stamp
 	$$(call update_stamp,$(BACKEND_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/route_detail.tcl),$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/$(1)/route_detail.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/cts.stamp)
 
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.stamp
-	$$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/strip_feed.tcl $(FLOW_DIR)/$(1)/extract.tcl $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$(FLOW_DIR)/$(1)/eco_route.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/route.stamp)
+	$$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/strip_feed.tcl $(FLOW_DIR)/$(1)/extract.tcl $(FLOW_DIR)/$(1)/repair.tcl $(FLOW_DIR)/$(1)/eco_checks.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$(FLOW_DIR)/$(1)/eco_route.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/route.stamp)
 
 $(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/$(FINAL_FROM_$(1)).stamp
 	$$(call update_stamp,$(BACKEND_COMMON) $(REPORT_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/final.tcl $(call SDC_SHIFT,$(1)) $(BUILD)/$(1)/$(FINAL_FROM_$(1)).stamp)

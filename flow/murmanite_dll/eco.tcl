@@ -17,6 +17,7 @@ source $::env(FLOW_DIR)/common/backend.tcl
 source $::env(FLOW_DIR)/murmanite_dll/clock.tcl
 source $::env(FLOW_DIR)/murmanite_dll/repair.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/murmanite_dll/eco_checks.tcl
 
 # Extraction rewrites the routed wires of its session in its own order, and
 # a database saved after it keeps that form: in R23 it held one wire
@@ -286,8 +287,10 @@ set text [sta::redirect_string_end]
 set far_loads [dict create]
 foreach line [split $text "\n"] {
   if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    # The report lists drivers' pins too; only loads move to the buffer.
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" \
+          && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       dict lappend far_loads [[$iterm getNet] getName] $iterm
     }
   }
@@ -398,6 +401,7 @@ puts "eco: [dict size $slowed] cells on RVT for hold, $restored restored for set
 # buffers split are routed in eco_route.tcl.
 partition_hold_clock
 hold_buffers_in_place $hold_margin $added_cells
+eco_check_drivers $added_cells
 
 # ----------------------------------------------------------------------------
 # Reports
