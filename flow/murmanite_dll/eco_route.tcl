@@ -116,6 +116,8 @@ global_route -congestion_iterations 50 -allow_congestion
 # which the router names only in its log, are kept for the next session,
 # which removes the wires of every net on those cells before it routes.
 set route_log $build_dir/eco_route.log
+# The router alone runs on fourteen threads, as in route_detail.tcl.
+set_thread_count 14
 if {[catch {eco_route $report_dir eco} message]} {
   if {$message ne "DRT-1231"} {
     error $message
