@@ -402,7 +402,7 @@ repository when the run was made.
      - -20.6 at placement
      - +4.9 at the tree
      - 0 (global route, 0 congested edges)
-     - repair on global route +10.1 setup at SS and +5.0 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (3,908 s); routed and extracted before the ECO's repair -119.7 setup at SS (``u_tx_ingress/i_shape_err``) and -4.3 hold at FF; ECO stage stopped at a session's end
+     - repair on global route +10.1 setup at SS and +5.0 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (3,908 s); routed and extracted before the ECO's repair -119.7 setup at SS (``u_tx_ingress/i_shape_err``) and -4.3 hold at FF; ECO trials on commits ``8e567f2`` and ``d69d8e6`` found two faults in the ECO script and ended the repair at -22.3 setup at SS and +5.0 hold at FF
      - 163,665 cells at synthesis
      - ``records/r43_top_rebuild.rst``
    * - R44
@@ -412,6 +412,6 @@ repository when the run was made.
      - -20.4 at placement
      - +1.0 at the tree
      - 0 (global route, 0 congested edges)
-     - not routed; the repair on global route was running when the record was written
+     - repair on global route -0.2 setup at SS and +5.9 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (4,467 s); ECO stage running when the record was written
      - 163,722 cells at synthesis
      - ``records/r44_top_rebuild.rst``

@@ -158,8 +158,8 @@ route as a trial of the later stages on a netlist that differs from R44's
 only by that mend. Its ECO stage read the routed and extracted database
 before its repair as below (R39: -36.0 ps of setup at SS and -11.0 ps of
 hold at FF), with the worst setup endpoint at the transmit ingress's
-``i_shape_err`` register, and was stopped at a session's end before its
-repair had ended. No whole run of the top was made on R43.
+``i_shape_err`` register. The stage then stopped with an error (section 7).
+No whole run of the top was made on R43.
 
 .. code-block:: text
 
@@ -169,3 +169,47 @@ repair had ended. No whole run of the top was made on R43.
    ss       hold         15.5          0.0
    ff       setup       174.9          0.0
    ff       hold         -4.3        -75.2
+
+7 ECO trials
+============
+
+The first ECO run on R43 (commit ``aa9bf03``) stopped with ``invalid
+command name "NULL"`` at its first clock delay: the clock pin of
+``u_tx_ingress/i_shape_err`` was looked up in the database by the name
+that the timer prints, which the database did not find. The same lookup
+served the step that moves far loads to slew buffers, where a name not
+found was skipped without a message. Both now take the database pin from
+the timer's object (commit ``8e567f2``).
+
+The second run (same database) then moved the far loads, but took the slew
+report's driver pins as loads too: 9 of its 17 slew buffers were left
+without a driver and their output nets with two. Its detailed route
+stopped with DRT-0222 (a buffer's input pin visited by no guide). Only load
+pins move now, and a check that every net of an added cell has exactly one
+driver stops the stage otherwise (commit ``d69d8e6``,
+``flow/murmanite_dll/eco_checks.tcl``). On the second run's saved database
+the check reports all 18 nets (9 with no driver, 9 with two) and fails.
+
+The third run (commit ``d69d8e6``) passed the check and ended its repair
+at -22.3 ps of setup at SS, on an input-port path from ``tl_tx_data[29]``
+to ``i_shape_err`` whose cells are all SLVT, after three rounds of clock
+delays (36 clock pins) and 17 slew buffers, and at +5.0 ps of hold at FF:
+
+.. code-block:: text
+
+   eco round 3: 20 endpoints under the margin, 0 cells swapped, SS setup -84.8 ps
+   eco clock round 0: 20 clock pins delayed, SS setup -632.2 ps
+   eco: 10 slew drivers swapped
+   eco: 3 loads of u_tx_datapath/u_retry_buffer/_0736_ moved to slew_buffer_37
+   eco: 117 hold buffers, 136 routed nets split
+   eco check: the nets of 53 added cells have one driver each
+   eco: setup WNS -22.3 ps, TNS -24.2 ps
+   ss       hold         15.5          0.0
+   ff       hold          5.0          0.0
+
+The round lines print the worst slack that the timer gives right after the
+edits, before its update, as in R41. The detailed route of its split nets
+stopped once with DRT-1231 on a scan-enable pin
+(``u_tx_framer/carry_store[5][10]``), which the stage's second attempt
+handles by removing that cell's wires.
+

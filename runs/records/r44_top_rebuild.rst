@@ -69,7 +69,10 @@ hierarchy, where R41 measured 93.8 ps.
 
 The shift-mode repair after the tree added 1,021 cells and left +575.6 ps
 of setup in shift. Global routing took 779 s and ended with no overflow and
-no congested edge. The nets crossing a macro column use at most 25.8% of
+no congested edge. That first route stage stopped in its setup repair when
+its session ended, and the stage ran again from the clock tree's database
+on commit ``0ee274a`` (its route stamp unchanged), with the same figures
+before the repair; its global route took 570 s. The nets crossing a macro column use at most 25.8% of
 its free M2, M4 and M6 tracks (``u_rx_hold3``). Before the repair the report
 with both corners loaded read the figures below, where the ``tx_data``
 outputs give the setup row at SS and the hold row at FF, as in R43.
@@ -84,11 +87,65 @@ outputs give the setup row at SS and the hold row at FF, as in R43.
    ff       setup       -27.8      -6001.0
    ff       hold       -234.4     -66729.4
 
-3 Not done
+3 Repair on global route
+========================
+
+The repair on global-route parasitics (``flow/murmanite_dll/route.tcl``)
+took 7,875 s. ``repair_design`` found 582 slew violations and 2,231 long
+wires and inserted 3,018 buffers in 2,325 nets; the setup repair started
+from -148.2 ps (``u_link_control/ts_count[19]``); the hold repair found
+1,105 endpoints and inserted 396 buffers. The resizer's own estimate then
+read +6.2 ps. A fresh global route of the repaired netlist read -102.1 ps,
+and the second repair on it (2,543 s, 35 buffers, 456 cells resized, 4 hold
+buffers) ended as below. The resizer warned that it could not repair all
+setup violations (RSZ-0062); the worst is -0.2 ps.
+
+.. code-block:: text
+
+   groute_repair_incremental: setup WNS 6.2 ps, TNS 0.0 ps
+   groute_fresh: setup WNS -102.1 ps, TNS -17507.4 ps
+   groute_repair: setup WNS -0.2 ps, TNS -0.2 ps
+   corner   check      WNS ps       TNS ps
+   ss       setup        -0.2         -0.2
+   ss       hold         19.4          0.0
+   ff       setup       244.6          0.0
+   ff       hold          5.9          0.0
+
+R43 on the old RTL ended the same stage at +10.1 ps and +5.0 ps.
+
+4 Detailed route
+================
+
+The detailed-route session (``flow/murmanite_dll/route_detail.tcl``) read
++568.5 ps of setup in shift mode, repaired shift-mode hold on the paths
+that only shift mode times (83 endpoints, 83 hold buffers), routed
+globally again with no congested edge, and routed in detail on fourteen
+threads in 4,467 s to no DRC violation and no antenna violation. Its
+database ``route.odb`` was saved.
+
+.. code-block:: text
+
+   route_shift: setup WNS 568.5 ps, TNS 0.0 ps
+   [INFO RSZ-0032] Inserted 83 hold buffers.
+   route: global route left 0 congested edges
+   eco: detailed route 4467 s, 0 DRC violations
+   eco: antenna check 0 nets
+
+5 ECO scripts
+=============
+
+Before this stage the ECO scripts were tried on R43's routed database
+(record ``r43_top_rebuild.rst``, section 7), which found two faults in
+``flow/murmanite_dll/eco.tcl``: a clock pin looked up by name stopped the
+stage, and slew buffers took the report's driver pins with their loads.
+Both are mended, and the stage now checks that every net of an added cell
+has exactly one driver (commits ``8e567f2`` and ``d69d8e6``). The ECO's
+detailed route runs on fourteen threads (commit ``0ee274a``).
+
+6 Not done
 ==========
 
-The repair on global-route parasitics was running when this record was
-written. In R43 the same repair took 8,982 s and its second pass on a fresh
-global route 1,777 s. Detailed route, the ECO stages, the final stage, the
-whole run of the top and the own scripts on R44 are not done, so no figure
-of this record is a sign-off figure.
+The ECO stage on R44 had read its extraction and was in its repair when
+this record was written. The ECO stages, the final stage, the whole run of
+the top and the own scripts on R44 are not done, so no figure of this
+record is a sign-off figure.

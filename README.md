@@ -20,9 +20,10 @@ and the routed partition in `runs/lane_pair_routed.png`.
 Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
 the mends of defects found in release 1.0 (section 2). The top's rebuild
-from synthesis on this RTL (R44) had not ended its repair on global route
-when this commit was made, so the layout figures below are those of R41 and
-of its RTL, and this commit is not signed off (section 3).
+from synthesis on this RTL (R44) was routed in detail with no violation
+and was in its ECO stage when this commit was made, so the layout figures
+below are those of R41 and of its RTL, and this commit is not signed off
+(section 3).
 
 ## 1 Targets and results
 
@@ -112,11 +113,20 @@ trial of the later stages. The stages reached are listed below beside R39.
 | Scan flops on a chain | 26,374 | 26,554 | 26,554 |
 | Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,102, -0.2 ps | 2,155, -0.2 ps |
 | Global route | no overflow | no overflow, 0 congested edges | no overflow, 0 congested edges |
-| Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | +10.1 ps, +5.0 ps (8,982 s and a second pass of 1,777 s) | running when this commit was made |
-| Detailed route | no violation (1,715 s) | no violation, no antenna fault (3,908 s) | not reached |
+| Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | +10.1 ps, +5.0 ps (8,982 s and a second pass of 1,777 s) | -0.2 ps, +5.9 ps (7,875 s and a second pass of 2,543 s) |
+| Detailed route | no violation (1,715 s) | no violation, no antenna fault (3,908 s) | no violation, no antenna fault (4,467 s) |
 
-The repair on global route, detailed route, the ECO stages, the final stage
-and the top's whole run on R44 are the next work. The placed top of R43 is
+The ECO stages, the final stage and the top's whole run on R44 are the
+next work. The ECO scripts were tried first on R43's routed database, which
+found two faults in `flow/murmanite_dll/eco.tcl`: a clock pin looked up by
+name stopped the stage, and slew buffers took the report's driver pins with
+their loads, which left 9 buffers undriven and 9 nets with two drivers.
+Both are mended, and the stage now stops when a net of a cell that it adds
+has no driver or several (`flow/murmanite_dll/eco_checks.tcl`, seen to fail
+on that faulty database). On R43 the mended ECO ended its repair at
+-22.3 ps of setup at SS, on an input-port path to the transmit ingress's
+`i_shape_err` whose cells are all SLVT, and +5.0 ps of hold at FF
+(`runs/records/r43_top_rebuild.rst`, section 7). The placed top of R43 is
 in `runs/r43_murmanite_dll_placed.png`.
 
 The RTL mends since release 1.0 are listed below with the bench mode that
@@ -194,8 +204,8 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R44) is not finished, and the top has no
-  whole sign-off run on it (row `rebuild`). The partition's whole run on
+- The top's rebuild on this RTL (R44) is routed in detail but has no ECO,
+  final stage or whole sign-off run (row `rebuild`). The partition's whole run on
   this RTL passes (section 2).
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
