@@ -412,6 +412,6 @@ repository when the run was made.
      - -20.4 at placement
      - +1.0 at the tree
      - 0 (global route, 0 congested edges)
-     - repair on global route -0.2 setup at SS and +5.9 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (4,467 s); ECO stage running when the record was written
+     - repair on global route -0.2 setup at SS and +5.9 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (4,467 s); ECO repair from -18.4 to +13.9 setup at SS and +5.0 hold at FF (419 hold buffers), its routing running when the record was written
      - 163,722 cells at synthesis
      - ``records/r44_top_rebuild.rst``

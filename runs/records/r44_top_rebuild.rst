@@ -142,10 +142,36 @@ Both are mended, and the stage now checks that every net of an added cell
 has exactly one driver (commits ``8e567f2`` and ``d69d8e6``). The ECO's
 detailed route runs on fourteen threads (commit ``0ee274a``).
 
-6 Not done
+6 ECO repair
+============
+
+The ECO stage (commit ``0ee274a``) read the routed and extracted database
+at -18.4 ps of setup at SS and +2.5 ps of hold at FF. One round of
+threshold swaps (112 cells) brought setup at SS to +13.9 ps, so no clock
+pin was delayed. Four slew buffers were added, and the check found one
+driver on every net of the added cells. Hold repair at FF added 419 hold
+buffers in place, splitting 423 routed nets. The repaired database
+``eco_repair.odb`` was saved; its figures, on the extraction for the nets
+that kept their wires and the placement estimate for the split nets, are:
+
+.. code-block:: text
+
+   eco_extracted: setup WNS -18.4 ps, TNS -79.0 ps
+   eco round 0: 17 endpoints under the margin, 112 cells swapped, SS setup 13.9 ps
+   eco clock round 0: 0 clock pins delayed, SS setup 13.9 ps
+   eco: 419 hold buffers, 423 routed nets split
+   eco check: the nets of 4 added cells have one driver each
+   eco: setup WNS 13.9 ps, TNS 0.0 ps
+   corner   check      WNS ps       TNS ps
+   ss       setup        13.9          0.0
+   ss       hold         16.1          0.0
+   ff       setup       247.8          0.0
+   ff       hold          5.0          0.0
+
+7 Not done
 ==========
 
-The ECO stage on R44 had read its extraction and was in its repair when
-this record was written. The ECO stages, the final stage, the whole run of
-the top and the own scripts on R44 are not done, so no figure of this
-record is a sign-off figure.
+The routing of the split nets (``eco_route.tcl``) had started when this
+record was written. It, the stage ``eco_ports``, the final stage, the whole
+run of the top and the own scripts on R44 are not done, so no figure of
+this record is a sign-off figure.

@@ -21,7 +21,8 @@ Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
 the mends of defects found in release 1.0 (section 2). The top's rebuild
 from synthesis on this RTL (R44) was routed in detail with no violation
-and was in its ECO stage when this commit was made, so the layout figures
+and its ECO had repaired it from -18.4 ps to +13.9 ps of setup at SS
+(hold +5.0 ps at FF) before routing its split nets when this commit was made, so the layout figures
 below are those of R41 and of its RTL, and this commit is not signed off
 (section 3).
 
