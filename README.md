@@ -205,8 +205,9 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R44) is routed in detail but has no ECO,
-  final stage or whole sign-off run (row `rebuild`). The partition's whole run on
+- The top's rebuild on this RTL (R44) is routed in detail, its ECO is not
+  finished, and it has no final stage or whole sign-off run (row
+  `rebuild`). The partition's whole run on
   this RTL passes (section 2).
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
