@@ -211,5 +211,9 @@ The round lines print the worst slack that the timer gives right after the
 edits, before its update, as in R41. The detailed route of its split nets
 stopped once with DRT-1231 on a scan-enable pin
 (``u_tx_framer/carry_store[5][10]``), which the stage's second attempt
-handles by removing that cell's wires.
+handles by removing that cell's wires. The second attempt's router was
+killed by the kernel for want of memory (24 GB each) while R44's detailed
+route ran beside it, so the trial did not reach its routed ECO database,
+and it was not run again. Two detailed routes of the top do not fit in the
+machine's 48 GB at once.
 
