@@ -171,7 +171,7 @@ that kept their wires and the placement estimate for the split nets, are:
 7 Not done
 ==========
 
-The routing of the split nets (``eco_route.tcl``) had started when this
-record was written. It, the stage ``eco_ports``, the final stage, the whole
+The routing of the split nets (``eco_route.tcl``) was started and then
+stopped for the end of the session. It, the stage ``eco_ports``, the final stage, the whole
 run of the top and the own scripts on R44 are not done, so no figure of
 this record is a sign-off figure.
