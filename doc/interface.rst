@@ -611,7 +611,9 @@ The replay timer is held while the port is out of L0 and cannot expire
 there, as in link training of the PCI Express Base Specification. A replay
 started by a Nak or by a REPLAY_NUM rollover waits until the port is in L0,
 so the retrain of a rollover is followed by the replay of every
-unacknowledged TLP.
+unacknowledged TLP. Once a replay is due, no new TLP starts on the link
+ahead of it. TLPs that the block has already taken from the transaction
+layer then go out in the replay, after the unacknowledged ones.
 
 6 Link format
 =============
@@ -645,8 +647,10 @@ given here.
      - 12 x AAh, E1h, 3 x 00h. Sent on every lane every SKP_INTERVAL blocks.
        The interval is exact for SKP_INTERVAL above 28. At 28 or below, a SKP
        that falls due within 27 blocks of an x1 stream start (fewer at larger
-       widths) waits until that stream can take its EDS. Received SKP ordered
-       sets of 8 to 24 symbols are removed whole.
+       widths) waits until that stream can take its EDS, and a SKP also waits
+       while a port holds back a TLP, new or replayed, that is longer than
+       the room before the EDS already placed. A SKP never splits a TLP.
+       Received SKP ordered sets of 8 to 24 symbols are removed whole.
    * - TS1, TS2
      - 1Eh (TS1) or 2Dh (TS2), link number (the port), lane number within the
        port, 80h, 1Fh, 00h, then 10 x 4Ah (TS1) or 45h (TS2).

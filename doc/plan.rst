@@ -383,11 +383,21 @@ the FC_UPDATE repeat of 2,000 cycles, and InitFC is sent only outside
 DL_Active, where no TLP is sent.
 
 A TLP longer than the room before the EDS waits until after the ordered
-set. The SKP is not moved to meet a TLP boundary. Its interval is exact
-above 28 blocks (interface specification, section 6), one SKP schedule
-serves every port and is decided 28 blocks ahead, before the TLPs that will
-meet the mark reach the framer, and the tolerance of the base
-specification (370 to 375 blocks) is 20 DW in x1.
+set. Above an interval of 28 blocks the SKP is not moved to meet a TLP
+boundary. Its interval is exact there (interface specification, section 6),
+one SKP schedule serves every port and is decided 28 blocks ahead, before
+the TLPs that will meet the mark reach the framer, and the tolerance of the
+base specification (370 to 375 blocks) is 20 DW in x1.
+
+At an interval of 28 blocks or less the room between two SKP marks can be
+shorter than the longest TLP. In x1 at an interval of 18 blocks it is 68 DW,
+so a 70-DW TLP would wait for good. The framer therefore flags a port whose
+packet start it holds back for room, and no SKP is decided while a port in a
+stream is flagged. The marks already set pass, the room grows to the full
+127 DW, and the packet starts and its flag clears in the same slot. The
+next SKP's mark then leads the packet's start by at least 88 DW, which is
+more than the longest packet, so a SKP never splits a TLP and a packet start
+waits at most for the marks that were set before it was flagged.
 
 4.4 Replay rules
 ----------------
@@ -405,8 +415,12 @@ below, which the base specification leaves to the implementation.
   consumes no sequence number.
 * A Nak's replay starts only after the Nak's own purge has moved the free
   pointer, so the first TLP replayed is the oldest one still unacknowledged.
-  A TLP admitted in the cycle of the Nak or the timeout is sent first and is
-  replayed with the others.
+* From the Nak, the timeout or the exit from L0 until the replay starts, the
+  framer starts no new TLP on the link. The TLPs already admitted reach the
+  framer and are dropped there at their start, as the rest of a TLP cut by
+  an exit is, so their chunks pass the sent pointer and the replay sends
+  them after the unacknowledged ones. A new TLP that is being sent when the
+  Nak arrives is completed first.
 * A Nak received during a replay starts the replay again once the current one
   has ended, with REPLAY_NUM incremented.
 * Of the Acks and Naks received in one beat, the last Nak is acted on if there

@@ -78,6 +78,7 @@ module replay_control
 
   // to the framer and the ingress
   output logic [7:0]        replay_active,
+  output logic [7:0]        replay_drain,
   output logic [7:0][9:0]   replay_expect,
   input  logic [2:0]        query_port,
   output logic              start_block,
@@ -538,11 +539,14 @@ module replay_control
     end
   end
 
+  // The drain flag is a register of its own, so the framer's take does not
+  // wait for the state decode.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
-      state[p]      <= state_next[p];
-      read_issue[p] <= read_issue_next[p];
-      read_end[p]   <= read_end_next[p];
+      state[p]        <= state_next[p];
+      replay_drain[p] <= (state_next[p] == REPLAY_DRAIN);
+      read_issue[p]   <= read_issue_next[p];
+      read_end[p]     <= read_end_next[p];
     end
   end
 

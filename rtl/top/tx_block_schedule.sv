@@ -11,6 +11,7 @@ module tx_block_schedule
   input  logic [7:0]       lt_l0,
   input  logic [7:0][2:0]  lt_tx_os,
   input  logic [9:0]       cfg_skp_interval,
+  input  logic [7:0]       room_wait,
 
   // port of the framer slot three cycles ahead, and of the slot after it
   input  logic [2:0]       ahead_port,
@@ -207,7 +208,12 @@ module tx_block_schedule
   // At an interval of LOOKAHEAD blocks or less a SKP mark is pending in
   // nearly every block, so a SKP also waits while a port must leave its
   // stream. Its exit then takes the mark entry that frees first.
-  assign skp_hold = |(stream_decided & (~data_enough | later_valid | lead_short | (leave_stream & {8{skp_short}})));
+  // The room between two SKP marks is then shorter than the longest TLP in
+  // x1, so a SKP also waits while the framer holds a port's packet start
+  // back for room. The packet starts once the marks already set have
+  // passed, and the next mark leads it by MARK_LEAD.
+  assign skp_hold = |(stream_decided & (~data_enough | later_valid | lead_short
+                                        | ((leave_stream | room_wait) & {8{skp_short}})));
 
   // An exit mark must fall on a beat boundary, so no word is left in a lane
   // buffer behind it.

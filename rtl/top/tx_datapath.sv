@@ -305,8 +305,10 @@ module tx_datapath
   logic [9:0]   result_ptr;
 
   logic [7:0]   replay_active;
+  logic [7:0]   replay_drain;
   logic [7:0][9:0] replay_expect;
   logic [7:0]   framer_closed;
+  logic [7:0]   room_wait;
   logic         replay_take;
   logic         replay_restart;
 
@@ -368,6 +370,7 @@ module tx_datapath
     .result_seq            (result_seq),
     .result_ptr            (result_ptr),
     .replay_active         (replay_active),
+    .replay_drain          (replay_drain),
     .replay_expect         (replay_expect),
     .query_port            (tl_tx_port_next),
     .start_block           (start_block),
@@ -469,6 +472,7 @@ module tx_datapath
     .lt_l0            (lt_l0),
     .lt_tx_os         (lt_tx_os),
     .cfg_skp_interval (cfg_skp_interval),
+    .room_wait        (room_wait),
     .ahead_port       (s_port),
     .send_ahead       (send_ahead),
     .next_port        (i_port),
@@ -502,6 +506,7 @@ module tx_datapath
     .f_room           (f_room),
     .f_stream         (f_stream),
     .replay_active    (replay_active),
+    .replay_drain     (replay_drain),
     .replay_expect    (replay_expect),
     .rd_valid         (rd_valid),
     .rd_tag_port      (rd_tag_port),
@@ -522,6 +527,7 @@ module tx_datapath
     .dllp_take        (dllp_take),
     .dllp_take_kind   (dllp_take_kind),
     .framer_closed    (framer_closed),
+    .room_wait        (room_wait),
     .txb_valid        (txb_valid),
     .txb_port         (txb_port),
     .txb_data         (txb_data)

@@ -29,6 +29,7 @@ module tx_framer
 
   // replayed chunks
   input  logic [7:0]        replay_active,
+  input  logic [7:0]        replay_drain,
   input  logic [7:0][9:0]   replay_expect,
   input  logic              rd_valid,
   input  logic [2:0]        rd_tag_port,
@@ -53,6 +54,7 @@ module tx_framer
   output logic              dllp_take,
   output logic [2:0]        dllp_take_kind,
   output logic [7:0]        framer_closed,
+  output logic [7:0]        room_wait,
 
   // link beat
   output logic              txb_valid,
@@ -69,19 +71,22 @@ module tx_framer
   logic       port_active;
   logic       port_sending;
   logic       drop_now;
+  logic       skip_now;
   logic [7:0] cut_open;
-
-  // A port out of L0 keeps its pool and starts no packet. The rest of a new
-  // TLP cut by the exit from L0 is taken from the pool and dropped, because
-  // the retry buffer holds all of it and its sent pointer must pass it.
-  assign port         = c_port;
-  assign port_active  = (dl_state[port] != DL_INACTIVE);
-  assign drop_now     = cut_open[port];
-  assign port_sending = port_active && lt_l0[port] && !drop_now;
+  logic [7:0] skip_open;
 
   logic [CHUNK_W-1:0] c_chunk;
 
   assign c_chunk = {c_len, c_data, c_count, c_sop, c_eop, c_nullify};
+
+  // A port out of L0 keeps its pool and starts no packet. The rest of a new
+  // TLP cut by the exit from L0 is taken from the pool and dropped, because
+  // the retry buffer holds all of it and its sent pointer must pass it. A new
+  // TLP that reaches its start while the port's replay is pending is dropped
+  // the same way, so the replay sends it after the unacknowledged ones and
+  // no new TLP goes ahead of the replay.
+  assign port         = c_port;
+  assign port_active  = (dl_state[port] != DL_INACTIVE);
 
   // ==========================================================================
   // Skid pool
@@ -110,6 +115,10 @@ module tx_framer
 
   assign new_avail = cand_valid || c_valid;
   assign new_chunk = cand_valid ? cand[CHUNK_W-8:0] : c_chunk[CHUNK_W-8:0];
+
+  assign skip_now     = replay_drain[port] && new_chunk[2];
+  assign drop_now     = cut_open[port] || skip_open[port] || skip_now;
+  assign port_sending = port_active && lt_l0[port] && !drop_now;
 
   // replayed chunk, parsed from its STP when it starts a TLP
   logic [3:0]  replay_left [8];
@@ -367,9 +376,34 @@ module tx_framer
     end
   end
 
+  // skip flag, set for a new TLP dropped ahead of a replay
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n || (dl_state[p] == DL_INACTIVE)) begin
+        skip_open[p] <= 1'b0;
+      end else if ((p == int'(port)) && skip_now && new_take && !new_take_eop) begin
+        skip_open[p] <= 1'b1;
+      end else if ((p == int'(port)) && new_take && new_take_eop) begin
+        skip_open[p] <= 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      framer_closed[p] = !carry_open[p] && !cut_open[p];
+      framer_closed[p] = !carry_open[p] && !cut_open[p] && !skip_open[p];
+    end
+  end
+
+  // room wait, renewed in each sending slot of the port
+  // It is set while a packet start is held back for room before the EDS.
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n || (dl_state[p] == DL_INACTIVE) || !lt_l0[p]) begin
+        room_wait[p] <= 1'b0;
+      end else if ((p == int'(port)) && f_send) begin
+        room_wait[p] <= port_sending && f_stream && !open_now && source_avail && !chunk_fits;
+      end
     end
   end
 
