@@ -2791,6 +2791,23 @@ module murmanite_dll_tb;
     $display("receive buffers: %0d TLPs taken beyond the credits released", tl_rx_overruns);
   endfunction
 
+  // TLPs that reached a partner ahead of its NEXT_RCV_SEQ
+  function automatic void report_sequence_order();
+    int resumes;
+    int resume_ahead;
+    int seq_ahead;
+    resumes      = 0;
+    resume_ahead = 0;
+    seq_ahead    = 0;
+    for (int p = 0; p < 8; p++) begin
+      resumes      += partner_resumes_checked[p];
+      resume_ahead += partner_resume_ahead[p];
+      seq_ahead    += partner_seq_ahead[p];
+    end
+    $display("sequence order: %0d new streams checked, %0d began ahead of NEXT_RCV_SEQ, %0d TLPs ahead with none lost",
+             resumes, resume_ahead, seq_ahead);
+  endfunction
+
   task automatic write_fc_update(int value);
     u_ahb.write(REG_FC_UPDATE, 32'(value));
     cfg_fc_update = value;
@@ -3235,6 +3252,328 @@ module murmanite_dll_tb;
   endtask
 
   // ==========================================================================
+  // Long TLPs against short SKP intervals
+  // ==========================================================================
+
+  // A port in the middle of a TLP waits only for room in its own path to the
+  // lanes. In x1 the longest such wait is the rest of a 72-DW TLP held for
+  // the room after an ordered set, behind the ordered-set block and two
+  // DLLPs, under 100 cycles. The limit allows four times that.
+  localparam int TX_HOLD_LIMIT = 400;
+
+  // At 28 blocks or less a SKP may wait for the end of a TLP (18 blocks in
+  // x1 for the longest) and for its EDS. A gap of the interval and 28 blocks
+  // more covers that and a change of interval in flight.
+  localparam int SKP_STRETCH_BLOCKS = 28;
+
+  // A working x1 port sends a 70-DW TLP in about 80 cycles. Each port must
+  // average one in 200 cycles over a window, which leaves room for waiting
+  // SKPs and DLLPs.
+  localparam int SKP_TLP_PERIOD = 200;
+
+  bit tx_hold_watch = 0;
+  int tx_hold_cycles [8];
+  int tx_hold_most [8];
+  int tx_hold_beats [8];
+
+  // Cycles of a port with a TLP open on tl_tx and no beat taken
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!tx_hold_watch || tl_tx_beats[p] != tx_hold_beats[p] || u_tl.current[p] == null
+          || u_tl.current_beat[p] == 0) begin
+        tx_hold_cycles[p] = 0;
+      end else begin
+        tx_hold_cycles[p]++;
+        if (tx_hold_cycles[p] > tx_hold_most[p])
+          tx_hold_most[p] = tx_hold_cycles[p];
+        if (tx_hold_cycles[p] == TX_HOLD_LIMIT + 1)
+          fail($sformatf("port %0d: tl_tx took no beat of TLP id %0d for %0d cycles after its beat %0d", p,
+                         u_tl.current[p].id, TX_HOLD_LIMIT, u_tl.current_beat[p] - 1));
+      end
+      tx_hold_beats[p] = tl_tx_beats[p];
+    end
+  end
+
+  task automatic write_skp_interval(int interval, int previous);
+    u_ahb.write(REG_SKP_INTERVAL, 32'(interval));
+    cfg_skp_spacing = interval;
+    for (int p = 0; p < 8; p++)
+      cfg_skp_gap_limit[p] = (interval > previous ? interval : previous) + SKP_STRETCH_BLOCKS;
+  endtask
+
+  // The SKP already decided at the reset interval of 370 blocks may still
+  // be ahead, so the gap limit is tightened after two more SKPs
+  task automatic settle_skp_interval(int interval);
+    int  skps [8];
+    int  waited;
+    bit  done;
+    for (int p = 0; p < 8; p++)
+      skps[p] = partner_skps_in_stream[p];
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (partner_skps_in_stream[p] < skps[p] + 2)
+          done = 0;
+    end while (!done && waited < 3500);
+    for (int p = 0; p < 8; p++) begin
+      if (partner_skps_in_stream[p] < skps[p] + 2)
+        fail($sformatf("port %0d sent %0d SKPs in the %0d cycles after SKP_INTERVAL became %0d", p,
+                       partner_skps_in_stream[p] - skps[p], waited, interval));
+      cfg_skp_gap_limit[p] = interval + SKP_STRETCH_BLOCKS;
+    end
+  endtask
+
+  // Every port sends its share of TLPs in the window, and the SKPs go on.
+  // An x1 block takes 130 / 32 cycles.
+  task automatic skp_window(string phase, int cycles);
+    int sent [8];
+    int skps [8];
+    int least_sent;
+    int least_skps;
+    int most_gap;
+    int most_hold;
+    int skp_floor;
+    for (int p = 0; p < 8; p++) begin
+      sent[p]                 = total_tx_delivered(p);
+      skps[p]                 = partner_skps_in_stream[p];
+      tx_hold_most[p]         = 0;
+      partner_skp_gap_most[p] = 0;
+    end
+    wait_cycles(cycles);
+
+    skp_floor  = cycles * 32 / 130 / (cfg_skp_gap_limit[0] + 1);
+    least_sent = 1000000;
+    least_skps = 1000000;
+    most_gap   = 0;
+    most_hold  = 0;
+    for (int p = 0; p < 8; p++) begin
+      sent[p] = total_tx_delivered(p) - sent[p];
+      skps[p] = partner_skps_in_stream[p] - skps[p];
+      if (sent[p] < cycles / SKP_TLP_PERIOD)
+        fail($sformatf("%s: port %0d sent %0d TLPs in %0d cycles, at least %0d expected", phase, p, sent[p], cycles,
+                       cycles / SKP_TLP_PERIOD));
+      if (skps[p] < skp_floor)
+        fail($sformatf("%s: port %0d sent %0d SKPs in %0d cycles, at least %0d expected", phase, p, skps[p], cycles,
+                       skp_floor));
+      least_sent = sent[p] < least_sent ? sent[p] : least_sent;
+      least_skps = skps[p] < least_skps ? skps[p] : least_skps;
+      most_gap   = partner_skp_gap_most[p] > most_gap ? partner_skp_gap_most[p] : most_gap;
+      most_hold  = tx_hold_most[p] > most_hold ? tx_hold_most[p] : most_hold;
+    end
+    $display("%s: in %0d cycles at least %0d TLPs and %0d SKPs a port, SKP gap at most %0d blocks, tl_tx hold in a TLP at most %0d cycles",
+             phase, cycles, least_sent, least_skps, most_gap, most_hold);
+  endtask
+
+  // Eight x1 ports on infinite credits, the transaction layer presenting
+  // one kind of 64-DW-payload TLP in every slot, at each SKP interval in
+  // turn. The partners send only DLLPs.
+  task automatic skp_phase(int intervals [$], int profile, bit before_training);
+    string phase;
+    int    failed;
+    int    retrains [8];
+    int    nullified [8];
+    phase  = $sformatf("%s at SKP_INTERVAL %0d", profile == 6 ? "writes" : "completions", intervals[0]);
+    failed = error_count;
+    for (int p = 0; p < 8; p++) begin
+      retrains[p]  = partner_retrains[p];
+      nullified[p] = partner_nullified_received[p];
+    end
+    configure(3);
+    for (int p = 0; p < 8; p++) begin
+      cfg_skp_gap_limit[p] = 0;
+      for (int t = 0; t < 3; t++) begin
+        cfg_adv_hdr[p][t]  = 0;
+        cfg_adv_data[p][t] = 0;
+      end
+    end
+    if (before_training)
+      write_skp_interval(intervals[0], 370);
+    bring_up(6000);
+    wait_dl_active(3000);
+    if (!before_training)
+      write_skp_interval(intervals[0], 370);
+    settle_skp_interval(intervals[0]);
+
+    tx_hold_watch = 1;
+    start_traffic(profile, 0);
+    skp_window(phase, intervals.size() > 1 ? 1600 : 2500);
+    for (int i = 1; i < intervals.size(); i++) begin
+      write_skp_interval(intervals[i], intervals[i - 1]);
+      phase = $sformatf("%s, then %0d", phase, intervals[i]);
+      skp_window(phase, i == intervals.size() - 1 ? 2500 : 1600);
+    end
+    drain(3000);
+    tx_hold_watch = 0;
+    report_traffic();
+    for (int p = 0; p < 8; p++)
+      if (partner_retrains[p] != retrains[p] || partner_nullified_received[p] != nullified[p])
+        fail($sformatf("%s: port %0d retrained %0d times and sent %0d nullified TLPs", phase, p,
+                       partner_retrains[p] - retrains[p], partner_nullified_received[p] - nullified[p]));
+    expect_clean_registers();
+    $display("%s: %0d checks failed", phase, error_count - failed);
+  endtask
+
+  // 256-byte writes with a 4-DW header (70 DW on the link) at intervals of
+  // 18, 10 and 14, at 20 and then 19, and in a run of 9, 10, 14 and 19,
+  // then completions of 64 DW with a 3-DW header at an interval of 10
+  // written before training. Each phase starts from a core reset.
+  task automatic run_skp_x1_tlp();
+    int single [3] = '{18, 10, 14};
+    int run [$]    = '{9, 10, 14, 19};
+    watchdog_cycles = 80000;
+    foreach (single[i]) begin
+      if (i > 0)
+        restart_core();
+      skp_phase('{single[i]}, 6, 0);
+    end
+    restart_core();
+    skp_phase('{20, 19}, 6, 0);
+    restart_core();
+    skp_phase(run, 6, 0);
+    restart_core();
+    skp_phase('{10}, 7, 1);
+  endtask
+
+  // ==========================================================================
+  // Replay order after a return to L0
+  // ==========================================================================
+
+  localparam int RESUME_EXITS = 24;
+
+  // Every partner leaves its data stream once, after its own delay drawn
+  // from the seed, and both sides train back to L0
+  task automatic exit_mid_stream(string phase, int round, output bit back);
+    logic [31:0] status;
+    int          delay [8];
+    int          retrains [8];
+    int          longest;
+    int          started;
+    bit          done;
+    longest = 0;
+    for (int p = 0; p < port_count; p++) begin
+      delay[p]    = $urandom_range(100, 400);
+      retrains[p] = partner_retrains[p];
+      longest     = delay[p] > longest ? delay[p] : longest;
+    end
+    for (int c = 0; c <= longest; c++) begin
+      for (int p = 0; p < port_count; p++)
+        if (c == delay[p])
+          cfg_recovery_request[p] = 1;
+      wait_cycles(1);
+    end
+
+    started = cycle;
+    do begin
+      wait_cycles(10);
+      done = 1;
+      for (int p = 0; p < port_count; p++)
+        if (partner_retrains[p] == retrains[p] || !port_back(p))
+          done = 0;
+    end while (!done && cycle - started < 4000);
+    back = done;
+    if (done)
+      return;
+    for (int p = 0; p < port_count; p++) begin
+      u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+      fail($sformatf("%s exit %0d: port %0d not back in L0 %0d cycles after its partner left (%0d retrains, %0d exits pending, partner in L0 %0d, PORT_STATUS %h)",
+                     phase, round, p, cycle - started, partner_retrains[p] - retrains[p], cfg_recovery_request[p],
+                     partner_in_l0[p], status));
+    end
+  endtask
+
+  // Dense mixed traffic both ways, cut RESUME_EXITS times by the partners.
+  // The partners check the first TLP of every new stream and every gap in
+  // the sequence numbers. At the end every TLP has arrived once and in
+  // order, and nothing is left to acknowledge either way.
+  task automatic replay_order_phase(string phase, int mode, int skp_interval);
+    logic [31:0] status;
+    int          received [8];
+    int          resumes [8];
+    int          resume_ahead [8];
+    int          seq_ahead [8];
+    int          replayed [8];
+    int          dups [8];
+    int          exits;
+    int          failed;
+    bit          back;
+    failed = error_count;
+    configure(mode);
+    for (int p = 0; p < port_count; p++)
+      received[p] = partner_tlps_sent[p];
+    bring_up(6000);
+    if (skp_interval > 0) begin
+      u_ahb.write(REG_SKP_INTERVAL, 32'(skp_interval));
+      cfg_skp_spacing = skp_interval;
+    end
+    start_traffic(1, 3);
+    wait_dl_active(3000);
+    wait_cycles(500);
+    for (int p = 0; p < port_count; p++) begin
+      cfg_expect_retrain[p] = 1;
+      resumes[p]            = partner_resumes_checked[p];
+      resume_ahead[p]       = partner_resume_ahead[p];
+      seq_ahead[p]          = partner_seq_ahead[p];
+      replayed[p]           = partner_dups_received[p];
+    end
+
+    exits = 0;
+    back  = 1;
+    while (back && exits < RESUME_EXITS) begin
+      exit_mid_stream(phase, exits, back);
+      exits++;
+    end
+
+    // traffic after the last return
+    wait_cycles(500);
+    drain(6000);
+    report_traffic();
+    for (int p = 0; p < port_count; p++) begin
+      resumes[p] = partner_resumes_checked[p] - resumes[p];
+      $display("%s port %0d: %0d exits, %0d returns checked, %0d first TLPs ahead, %0d TLPs ahead with none lost, %0d replayed TLPs received",
+               phase, p, exits, resumes[p], partner_resume_ahead[p] - resume_ahead[p],
+               partner_seq_ahead[p] - seq_ahead[p], partner_dups_received[p] - replayed[p]);
+      if (resumes[p] < RESUME_EXITS)
+        fail($sformatf("%s: port %0d sent a TLP after only %0d of %0d returns to L0", phase, p, resumes[p],
+                       RESUME_EXITS));
+      u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+      if (status[6:0] != 7'h74)
+        fail($sformatf("%s: port %0d PORT_STATUS %h is not L0, DL_Active and locked", phase, p, status));
+      if (int'(status[19:8]) != total_tx_delivered(p) % 4096)
+        fail($sformatf("%s: port %0d NEXT_TRANSMIT_SEQ %0d, %0d TLPs delivered", phase, p, status[19:8],
+                       total_tx_delivered(p)));
+      received[p] = partner_tlps_sent[p] - received[p];
+      if (int'(status[31:20]) != received[p] % 4096)
+        fail($sformatf("%s: port %0d NEXT_RCV_SEQ %0d, %0d TLPs sent to it", phase, p, status[31:20], received[p]));
+      dups[p] = partner_dups_received[p];
+    end
+
+    // Acknowledged both ways: the partners hold nothing, and no replay
+    // timer of the design fires within REPLAY_TIMEOUT and its 300 cycles
+    wait_cycles(1500);
+    for (int p = 0; p < port_count; p++) begin
+      if (partner_unacked[p] != 0)
+        fail($sformatf("%s: the port %0d partner holds %0d TLPs that the design never acknowledged", phase, p,
+                       partner_unacked[p]));
+      if (partner_dups_received[p] != dups[p])
+        fail($sformatf("%s: port %0d replayed %0d TLPs after its partner had acknowledged all", phase, p,
+                       partner_dups_received[p] - dups[p]));
+      cfg_expect_retrain[p] = 0;
+    end
+    $display("%s: %0d checks failed", phase, error_count - failed);
+  endtask
+
+  // One x8 port, then two x4 ports at a SKP interval of 2 blocks
+  task automatic run_replay_order();
+    watchdog_cycles = 120000;
+    replay_order_phase("x8", 0, 0);
+    restart_core();
+    replay_order_phase("x4x4", 1, 2);
+  endtask
+
+  // ==========================================================================
   // Link formats against the reference model's vectors
   // ==========================================================================
 
@@ -3289,11 +3628,11 @@ module murmanite_dll_tb;
   // Main sequence
   // ==========================================================================
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  int watchdog_cycles = 40000;
 
   initial begin
-    wait (cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL");
     $finish;
   end
@@ -3369,12 +3708,15 @@ module murmanite_dll_tb;
       "ack_burst":    run_ack_burst();
       "ack_fairness": run_ack_fairness();
       "seq_limit":    run_seq_limit();
+      "skp_x1_tlp":   run_skp_x1_tlp();
+      "replay_order": run_replay_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("flow-control grants: %0d checked, at most %0d headers and %0d data credits, room %0s",
              fc_grants_total(), fc_grant_most_hdr, fc_grant_most_data, cfg_fc_room_check ? "checked" : "not checked");
     report_timers();
+    report_sequence_order();
     $display("run %s: %0d cycles, %0d checks failed", test_name, cycle, error_count);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)

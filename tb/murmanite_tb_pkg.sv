@@ -191,6 +191,14 @@ package murmanite_tb_pkg;
   int          partner_sds_seen [8];
   int          partner_ts1_returns [8];
 
+  // sequence order at the partner and SKP spacing in a stream, per port
+  int          partner_resumes_checked [8];
+  int          partner_resume_ahead [8];
+  int          partner_seq_ahead [8];
+  int          partner_skps_in_stream [8];
+  int          partner_skp_gap_most [8];
+  int          cfg_skp_gap_limit [8];
+
   // transaction-layer controls and status, per port
   int          cfg_tl_profile [8];
   int          cfg_tl_gap_at [8];
@@ -404,6 +412,12 @@ package murmanite_tb_pkg;
       partner_resume_seq[i]          = -1;
       partner_sds_seen[i]            = 0;
       partner_ts1_returns[i]         = 0;
+      partner_resumes_checked[i]     = 0;
+      partner_resume_ahead[i]        = 0;
+      partner_seq_ahead[i]           = 0;
+      partner_skps_in_stream[i]      = 0;
+      partner_skp_gap_most[i]        = 0;
+      cfg_skp_gap_limit[i]           = 0;
       cfg_tl_profile[i]              = 0;
       cfg_tl_gap_at[i]               = 0;
       cfg_tl_cuts[i]                 = 0;

@@ -54,11 +54,11 @@ module tb_port_partner #(
   bit          first_link;
   int          rx_skp_gap;
   int          skp_spacing_seen;
+  int          stream_skp_gap;
   bit          eios_due;
   bit          own_recovery;
 
   // recovery
-  bit          recovery_gap;
   bit          recovery_hold;
   int          recovery_hold_cycles;
   bit          resume_pending;
@@ -117,6 +117,7 @@ module tb_port_partner #(
   tlp_c        retry_q[$];
   tlp_c        replay_q[$];
   int          replay_timer;
+  bit          replay_on_return;
   int          new_tlp_count;
   int          sweep_count;
   int          next_id;
@@ -154,7 +155,8 @@ module tb_port_partner #(
   longint      rcv_data [3];
   int          dut_tlp_count;
   bit          dropped_ack_valid;
-  bit          dropped_any;
+  bit          lost_since_good;
+  bit          resume_check;
   bit          dut_init2_seen;
   bit          dut_active_seen;
   int          dropped_ack_seq;
@@ -192,11 +194,11 @@ module tb_port_partner #(
     cut_seen         = 0;
     rx_skp_gap       = -3;
     skp_spacing_seen = 0;
+    stream_skp_gap   = -1;
     tx_state         = T_OFF;
     next_id          = 1;
     eios_due         = 0;
     own_recovery     = 0;
-    recovery_gap     = 0;
     recovery_hold    = 0;
     resume_pending   = 0;
     sds_gap          = -1;
@@ -252,6 +254,7 @@ module tb_port_partner #(
     retry_q           = {};
     replay_q          = {};
     replay_timer      = 0;
+    replay_on_return  = 0;
     dllp_q            = {};
     acknak_queued     = 0;
     acknak_newest     = 0;
@@ -271,10 +274,10 @@ module tb_port_partner #(
     dup_q             = {};
     dropped_ack_valid = 0;
     dropped_ack_seq   = 0;
-    dropped_any       = 0;
+    lost_since_good   = 0;
+    resume_check      = 0;
     dut_init2_seen    = 0;
     dut_active_seen   = 0;
-    recovery_gap      = 0;
     recovery_hold     = 0;
     resume_pending    = 0;
     init_wait         = 0;
@@ -324,6 +327,9 @@ module tb_port_partner #(
   function automatic void reset_rx_training();
     for (int l = 0; l < lane_width; l++)
       lane_sds_allowed[physical_lane(PORT, l)] = 0;
+    if (tlp_pending || (pkt_remaining > 0 && pkt_kind == 1))
+      lost_since_good = 1;
+    stream_skp_gap = -1;
     rx_ts_count   = 0;
     rx_ts2_count  = 0;
     rx_ts2_seen   = 0;
@@ -416,9 +422,9 @@ module tb_port_partner #(
   function automatic void enter_recovery(string reason);
     leave_stream(reason);
     cfg_drop_to_retrain[PORT] = 0;
+    replay_on_return          = 1;
     if (dl_state != 3)
       return;
-    recovery_gap                = 1;
     resume_pending              = 1;
     partner_resume_expect[PORT] = next_rcv_seq;
     partner_resume_seq[PORT]    = -1;
@@ -426,6 +432,21 @@ module tb_port_partner #(
       recovery_hold        = 1;
       recovery_hold_cycles = 0;
     end
+  endfunction
+
+  // The tail of the old stream may be lost in Recovery, and with it a replay
+  // that a Nak or the replay timer had started. The retry buffer is kept, so
+  // the partner replays it from the oldest TLP when its next stream opens.
+  function automatic void replay_after_recovery();
+    if (!replay_on_return)
+      return;
+    replay_on_return = 0;
+    if (retry_q.size() == 0)
+      return;
+    replay_q     = retry_q;
+    replay_timer = 0;
+    note($sformatf("%s partner replays seq %0d to %0d after Recovery", tag(), retry_q[0].seq,
+                   retry_q[retry_q.size() - 1].seq));
   endfunction
 
   // A design that reset its data link through Recovery sends InitFC1, and a
@@ -992,6 +1013,12 @@ module tb_port_partner #(
       own_recovery      = 1;
       ts_sent_count     = 0;
       ts2_sent_after_rx = 0;
+      // TS counts of the last training must not carry the partner on to
+      // TS2 before the design has answered with TS1 of its own
+      rx_ts_count       = 0;
+      rx_ts2_count      = 0;
+      rx_ts2_seen       = 0;
+      note($sformatf("%s partner leaves its data stream", tag()));
     end
 
     case (tx_state)
@@ -1019,6 +1046,7 @@ module tb_port_partner #(
         send_os(OS_SDS);
         tx_state    = T_DATA;
         tx_group_dw = 0;
+        replay_after_recovery();
       end
       T_DATA: begin
         // a packet in progress ends before the EDS that closes the stream
@@ -1066,8 +1094,11 @@ module tb_port_partner #(
   endfunction
 
   function automatic void finish_stream_at_os(int os_type);
-    if (pkt_remaining > 0)
+    if (pkt_remaining > 0) begin
       fail($sformatf("%s packet interrupted by an ordered set (type %0d)", tag(), os_type));
+      if (pkt_kind == 1)
+        lost_since_good = 1;
+    end
     if (tlp_pending)
       finish_tlp(0);
     if (!eds_seen && !(os_type != OS_SKP && cfg_expect_retrain[PORT]))
@@ -1157,6 +1188,7 @@ module tb_port_partner #(
           fail($sformatf("%s SDS from the design after %0d of its TS2 and %0d from the partner in this training",
                          tag(), train_rx_ts2, train_tx_ts2));
         partner_sds_seen[PORT]++;
+        resume_check   = 1;
         train_last_set = OS_SDS;
         train_ts2_last = 0;
         sds_gap        = 0;
@@ -1352,6 +1384,7 @@ module tb_port_partner #(
         fail($sformatf("%s TLP seq %0d with a bad LCRC from the design%s", tag(), seq, difference(body)));
       else
         note($sformatf("%s TLP seq %0d cut short by a retrain", tag(), seq));
+      lost_since_good = 1;
       if (!nak_scheduled) begin
         nak_scheduled = 1;
         queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
@@ -1365,9 +1398,10 @@ module tb_port_partner #(
       try_dl_active();
 
     check_first_after_mark(seq, body[1]);
+    check_resume(seq);
 
     if (cfg_drop_all[PORT] || cfg_drop_to_retrain[PORT]) begin
-      dropped_any = 1;
+      lost_since_good = 1;
       return;
     end
 
@@ -1380,30 +1414,53 @@ module tb_port_partner #(
       dut_tlp_count++;
       if (cfg_nak_every[PORT] > 0 && dut_tlp_count % cfg_nak_every[PORT] == 0 && seq != last_nak_seq
           && !nak_scheduled) begin
-        nak_scheduled = 1;
-        last_nak_seq  = seq;
+        nak_scheduled   = 1;
+        last_nak_seq    = seq;
+        lost_since_good = 1;
         queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
         partner_naks_sent[PORT]++;
         return;
       end
-      nak_scheduled = 0;
-      recovery_gap  = 0;
-      next_rcv_seq  = (next_rcv_seq + 1) & 12'hFFF;
+      nak_scheduled   = 0;
+      lost_since_good = 0;
+      next_rcv_seq    = (next_rcv_seq + 1) & 12'hFFF;
       unacked++;
       consume_credits(body[0]);
       check_tx_tlp(body, 0);
     end else if (seq_at_or_before(seq, (next_rcv_seq - 1) & 12'hFFF)) begin
       partner_dups_received[PORT]++;
       ack_due = 1;
-    end else if (!nak_scheduled) begin
-      // After the partner's own drops, or a TLP lost in Recovery, a gap is
-      // expected and answered with a Nak
-      if (!dropped_any && !recovery_gap)
-        fail($sformatf("%s TLP seq %0d skips ahead of %0d", tag(), seq, next_rcv_seq));
-      nak_scheduled = 1;
-      queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
-      partner_naks_sent[PORT]++;
+    end else begin
+      // A gap is expected only behind a TLP that the partner itself cut,
+      // corrupted, dropped or refused since its last in-order TLP. This one
+      // is dropped too, so the gaps behind it count once.
+      if (!lost_since_good) begin
+        partner_seq_ahead[PORT]++;
+        fail($sformatf("%s TLP seq %0d is ahead of NEXT_RCV_SEQ %0d with none lost since the last in-order TLP",
+                       tag(), seq, next_rcv_seq));
+      end
+      lost_since_good = 1;
+      if (!nak_scheduled) begin
+        nak_scheduled = 1;
+        queue_acknak(1, (next_rcv_seq - 1) & 12'hFFF);
+        partner_naks_sent[PORT]++;
+      end
     end
+  endfunction
+
+  // Back in L0, a port with unacknowledged TLPs replays them from the oldest
+  // before any new TLP, so its first good TLP of the new stream is never
+  // ahead of NEXT_RCV_SEQ. A duplicate is allowed.
+  function automatic void check_resume(int seq);
+    if (!resume_check)
+      return;
+    resume_check = 0;
+    partner_resumes_checked[PORT]++;
+    if (seq_at_or_before(seq, next_rcv_seq))
+      return;
+    partner_resume_ahead[PORT]++;
+    fail($sformatf("%s first TLP after the return to L0 carries seq %0d, ahead of NEXT_RCV_SEQ %0d", tag(), seq,
+                   next_rcv_seq));
   endfunction
 
   // The partner's own FC_INIT2 ends only once its InitFC2 set is queued
@@ -1952,6 +2009,20 @@ module tb_port_partner #(
         rx_skp_gap = rx_skp_gap < -1 ? rx_skp_gap + 1 : 0;
       end else if (rx_skp_gap >= 0) begin
         rx_skp_gap++;
+      end
+
+      // SKP spacing inside a data stream, where a short interval may stretch
+      // while a SKP waits for the end of a TLP, but the SKPs must go on
+      if (rx_stream && !mixed && blocks[0].ordered && os_type_of(blocks[0]) == OS_SKP) begin
+        partner_skps_in_stream[PORT]++;
+        stream_skp_gap = 0;
+      end else if (rx_stream && stream_skp_gap >= 0) begin
+        stream_skp_gap++;
+        if (stream_skp_gap > partner_skp_gap_most[PORT])
+          partner_skp_gap_most[PORT] = stream_skp_gap;
+        if (cfg_skp_gap_limit[PORT] > 0 && stream_skp_gap == cfg_skp_gap_limit[PORT] + 1)
+          fail($sformatf("%s no SKP for %0d blocks of the data stream, %0d allowed", tag(), stream_skp_gap,
+                         cfg_skp_gap_limit[PORT]));
       end
       if (trace_on && blocks[0].ordered)
         $display("cycle %0d: %s received ordered set %h", now_cycle, tag(), blocks[0].data[127:0]);

@@ -177,6 +177,8 @@ module tb_transaction_layer (
       3: return fc_type == FC_P ? 20 : 40;
       4: return fc_type == FC_NP ? 50 : 25;
       5: return fc_type == FC_NP ? 100 : 0;
+      6: return fc_type == FC_P ? 100 : 0;
+      7: return fc_type == FC_CPL ? 100 : 0;
       default: return 0;
     endcase
   endfunction
@@ -188,6 +190,8 @@ module tb_transaction_layer (
     pick    = $urandom_range(0, 99);
     case (fc_type)
       FC_P: begin
+        if (profile == 6)
+          return make_tlp(FC_P, 64, 1, port, 0);
         if (profile == 2 || (profile == 1 && pick < 75))
           return make_tlp(FC_P, 64, pick < 40, port, 0);
         if (profile == 3)
@@ -198,6 +202,8 @@ module tb_transaction_layer (
       default: begin
         if (profile == 3)
           return make_tlp(FC_CPL, 0, 0, port, 0);
+        if (profile == 7)
+          return make_tlp(FC_CPL, 64, 0, port, 0);
         return make_tlp(FC_CPL, $urandom_range(0, 64), 0, port, 0);
       end
     endcase
