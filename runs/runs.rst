@@ -412,6 +412,16 @@ repository when the run was made.
      - -20.4 at placement
      - +1.0 at the tree
      - 0 (global route, 0 congested edges)
-     - repair on global route -0.2 setup at SS and +5.9 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (4,467 s); ECO repair from -18.4 to +13.9 setup at SS and +5.0 hold at FF (419 hold buffers), its routing running when the record was written
+     - repair on global route -0.2 setup at SS and +5.9 hold at FF (second pass); detailed route 0 violations and 0 antenna nets (4,467 s); ECO repair from -18.4 to +13.9 setup at SS and +5.0 hold at FF (419 hold buffers); ECO route 0 violations and 0 antenna nets on its second attempt (2,078 s); ``eco_ports`` swapped nothing (port registers within 18.4 ps); final stage +7.7 setup and +8.1 hold at SS, +6.3 setup and +5.0 hold at FF
      - 163,722 cells at synthesis
      - ``records/r44_top_rebuild.rst``
+   * - R45
+     - murmanite_dll
+     - ``make murmanite_dll-final`` from synthesis on the RTL of ``3870b4b`` (SKP and replay order mends); partition of R42
+     - -80.3 at placement (``tx_data`` outputs), -0.3 after the tree
+     - -22.0 at placement
+     - +1.2 at the tree
+     - 0 (global route, 0 congested edges)
+     - repair on global route running when the record was written
+     - 163,884 cells at synthesis
+     - ``records/r45_top_rebuild.rst``

@@ -168,10 +168,42 @@ that kept their wires and the placement estimate for the split nets, are:
    ff       setup       247.8          0.0
    ff       hold          5.0          0.0
 
-7 Not done
+7 ECO route, ports and final stage
+==================================
+
+The routing of the split nets (``eco_route.tcl``, commit ``fea68c4``) ran
+again by hand from ``eco_repair.odb``, with the stage's retry loop. Its
+shift-mode hold repair added one buffer (FF hold from +3.6 ps to +5.0 ps).
+The first attempt stopped on one pin without an access point, as in R39
+and R43, and the second, with the wires of the 5 nets on that pin removed,
+routed in detail in 2,078 s to no DRC violation and no antenna
+violation.
+
+.. code-block:: text
+
+   eco route: 847 nets without wires
+   [ERROR DRT-1231] Pin u_tx_datapath/u_tx_framer/carry_store\[0\]\[63\]$_DFFE_PP_/SE does not have access point
+   eco route: wires removed from 5 nets on 1 pins without access point
+   eco: detailed route 2078 s, 0 DRC violations
+   eco: antenna check 0 nets
+
+The stage ``eco_ports`` found every port register of core_clk within
+18.4 ps of the mean arrival (limit 45 ps), so it swapped no cell, and the
+final stage's one-corner reports read as below. The worst setup at SS of
+core_clk is +12.8 ps (``u_csr/fifo_event[7]``).
+
+.. code-block:: text
+
+   eco_ports: 1468 port registers of core_clk, 0 beyond 45.0 ps of the mean, worst 18.4 ps
+   eco_ports round 0: 0 port paths under 26.8 ps, 0 cells swapped, SS setup 12.8 ps
+   slack at ss: setup 7.7 ps, hold 8.1 ps
+   slack at ff: setup 6.3 ps, hold 5.0 ps
+
+8 Not done
 ==========
 
-The routing of the split nets (``eco_route.tcl``) was started and then
-stopped for the end of the session. It, the stage ``eco_ports``, the final stage, the whole
-run of the top and the own scripts on R44 are not done, so no figure of
-this record is a sign-off figure.
+The whole run of the top on R44 (``signoff run --release``) was running
+when this record was written. The own scripts were not run on R44. R44
+lacks the mends of commit ``3870b4b``, so it is replaced by R45
+(``r45_top_rebuild.rst``) and none of its figures is a sign-off figure of
+the present RTL.

@@ -20,9 +20,8 @@ and the routed partition in `runs/lane_pair_routed.png`.
 Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
 the mends of defects found in release 1.0 (section 2). The top's rebuild
-from synthesis on this RTL (R44) was routed in detail with no violation
-and its ECO had repaired it from -18.4 ps to +13.9 ps of setup at SS
-(hold +5.0 ps at FF) before routing its split nets when this commit was made, so the layout figures
+from synthesis on this RTL (R45) had passed its clock tree and was in its
+repair on global route when this commit was made, so the layout figures
 below are those of R41 and of its RTL, and this commit is not signed off
 (section 3).
 
@@ -98,27 +97,34 @@ InitFC2 order mend and its checks), the same whole run of the partition ends in
 SIGNOFF PASS again with 28 checks (54 minutes at 4 jobs), with its bench of
 17 items on the top's RTL and figures within those of R42.
 
-R43 rebuilt the top from synthesis on the RTL of commit `524519e`, with the
-partition of R42 (`runs/records/r43_top_rebuild.rst`). One more mend, the
-order of the InitFC2 set (commit `ae5a0ca`), was made before R43's repair
-on global route had ended, so R44 rebuilds the top from synthesis on the
-RTL of this commit, with the same partition
-(`runs/records/r44_top_rebuild.rst`). R43 went on to detailed route as a
-trial of the later stages. The stages reached are listed below beside R39.
+R43 and R44 rebuilt the top from synthesis on the RTL of commits `524519e`
+and `ae5a0ca`, with the partition of R42 (`runs/records/r43_top_rebuild.rst`,
+`runs/records/r44_top_rebuild.rst`). Two more mends, the SKP that waits
+for a held-back TLP and the new TLPs that wait behind a replay (commit
+`3870b4b`), came while R44 was in its ECO, so R45 rebuilds the top from
+synthesis on the RTL of this commit, with the same partition
+(`runs/records/r45_top_rebuild.rst`). R44 went on through its ECO and
+final stage as a trial of the later stages. The stages reached are listed
+below beside R39.
 
-| Stage | R39 | R43 | R44 |
+| Stage | R39 | R44 | R45 |
 |---|---|---|---|
-| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,665 (26,558 flip-flops) | 163,722 (26,558 flip-flops) |
+| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,722 (26,558 flip-flops) | 163,884 (26,582 flip-flops) |
 | Floorplan, utilization by the plan's definition | 53.7% | 54.3% | 54.3% |
-| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.6 ns | -80.3 ps, -20.4 ns |
-| Scan flops on a chain | 26,374 | 26,554 | 26,554 |
-| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,102, -0.2 ps | 2,155, -0.2 ps |
+| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.4 ns | -80.3 ps, -22.0 ns |
+| Scan flops on a chain | 26,374 | 26,554 | 26,578 |
+| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,155, -0.2 ps | 2,062, -0.3 ps |
 | Global route | no overflow | no overflow, 0 congested edges | no overflow, 0 congested edges |
-| Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | +10.1 ps, +5.0 ps (8,982 s and a second pass of 1,777 s) | -0.2 ps, +5.9 ps (7,875 s and a second pass of 2,543 s) |
-| Detailed route | no violation (1,715 s) | no violation, no antenna fault (3,908 s) | no violation, no antenna fault (4,467 s) |
+| Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | -0.2 ps, +5.9 ps (7,875 s and a second pass of 2,543 s) | running |
+| Detailed route | no violation (1,715 s) | no violation, no antenna fault (4,467 s) | |
+| ECO repair, setup at SS and hold at FF | +11.2 ps, +5.0 ps | +13.9 ps, +5.0 ps (112 swaps, 419 hold buffers) | |
+| ECO route | 0 violations after three attempts | no violation, no antenna fault (2,078 s, second attempt) | |
+| Final stage, setup and hold at SS, setup and hold at FF | +7.7, +8.1, +6.3, +5.0 ps | +7.7, +8.1, +6.3, +5.0 ps | |
 
-The ECO stages, the final stage and the top's whole run on R44 are the
-next work. The ECO scripts were tried first on R43's routed database, which
+R44's stage `eco_ports` found every port register within 18.4 ps of the
+mean clock arrival and swapped nothing. The top's whole run on R44 was
+made as a trial of the sign-off of this line's later stages (section 3).
+The ECO scripts were tried first on R43's routed database, which
 found two faults in `flow/murmanite_dll/eco.tcl`: a clock pin looked up by
 name stopped the stage, and slew buffers took the report's driver pins with
 their loads, which left 9 buffers undriven and 9 nets with two drivers.
@@ -132,12 +138,11 @@ in `runs/r43_murmanite_dll_placed.png`.
 
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
-`bf7fd22` (`fc_init2_order` on that of commit `c836810`) and passes at
-seeds 1 to 10 on this commit. The twelve sign-off runs pass on it (`signoff
-run --only design,bench`: 24 of 24 items, workload 973 transmit and 981
-receive beats per kilocycle, 20,090 cycles), and the top's mutant check
-catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in control (90%, bar 70%) on
-commit `718aadb`, whose RTL is this commit's.
+`bf7fd22` (`fc_init2_order` on that of commit `c836810`, `skp_x1_tlp` and
+`replay_order` on that of commit `fea68c4`) and passes at seeds 1 to 10 on
+this commit. The twelve sign-off runs pass on it (`signoff run --only
+design,bench`: 24 of 24 items, workload 973 transmit and 981 receive beats
+per kilocycle, 20,090 cycles).
 
 | Mend | Bench mode |
 |---|---|
@@ -158,6 +163,8 @@ commit `718aadb`, whose RTL is this commit's.
 | Every event of a receive beat is counted (two TLP verdicts, four DLLPs) | `rx_counts` |
 | DWs past `tl_rx_last_dw` are 0 | `rx_tail` |
 | The largest TLP is 71 DW (a 256-byte payload with a digest) | `rx_digest` |
+| At SKP_INTERVAL 28 or less a SKP waits while a port holds back a TLP longer than the room before the EDS, so an x1 port sends every TLP at every interval | `skp_x1_tlp` |
+| New TLPs that reach the framer while a replay is pending go out in the replay, so no new TLP goes ahead of it, also after a return to L0 | `replay_order` |
 
 The partner model checks in every mode that the port's first InitFC2 of each
 link is InitFC2-P and that it sends InitFC2-P, InitFC2-NP and InitFC2-Cpl in
@@ -165,8 +172,11 @@ that order before an UpdateFC or TLP, that InitFC is 0 exactly in the fields wit
 nothing released and UpdateFC 0 after an infinite InitFC, that each
 UpdateFC type repeats within FC_UPDATE + 300 cycles and each release is
 advertised within that time on the first link, that every TLP is
-acknowledged within ACK_LATENCY + 550 cycles in L0, and that the
-transaction layer never takes more than it released. The Ack bound holds
+acknowledged within ACK_LATENCY + 550 cycles in L0, that no TLP of the
+port arrives ahead of the partner's NEXT_RCV_SEQ unless the partner lost
+one since its last TLP in order, that the first TLP after each return to
+L0 is not ahead of it, and that the transaction layer never takes more
+than it released. The Ack bound holds
 150 cycles more than the interface specification's 400, because the bench
 cannot see when a TLP reaches the block, and the release bound at
 FC_UPDATE 0 is the bench's choice, since the interface specification gives
@@ -205,10 +215,12 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R44) is routed in detail, its ECO is not
-  finished, and it has no final stage or whole sign-off run (row
-  `rebuild`). The partition's whole run on
-  this RTL passes (section 2).
+- The top's rebuild on this RTL (R45) has passed its clock tree and global
+  route and is in its repair on global route. Its detailed route, ECO,
+  final stage, whole sign-off run and own scripts are not done (row
+  `rebuild`). The partition's layout (R42) needs no rebuild, since its RTL
+  has not changed, but its whole run, whose bench runs on the top's RTL,
+  last passed on commit `64b1e19` and has not run on this RTL.
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
   link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
@@ -268,12 +280,12 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Twenty-two bench modes stand outside the twelve that sign-off makes. Each
+Twenty-four bench modes stand outside the twelve that sign-off makes. Each
 of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
-`rx_tail`, `rx_digest` and `tx_x1` shows one defect of release 1.0
-(section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
+`rx_tail`, `rx_digest`, `tx_x1`, `skp_x1_tlp` and `replay_order` shows one
+defect of release 1.0 (section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
 core resets in traffic. Three receive runs fail on this line's receive path
 (section 3): `x1_stall` (eight x1 ports, back-to-back 256-byte writes,
 random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
