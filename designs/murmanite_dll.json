@@ -92,7 +92,8 @@
       "+test=resets",
       "+test=registers",
       "+test=gap",
-      "+test=fc_init2"
+      "+test=fc_init2",
+      "+test=eieos_count"
     ]
   },
   "spec": "doc/plan.rst",

@@ -325,10 +325,7 @@ module murmanite_dll_tb;
   endfunction
 
   // Release the initial receive credits, then enable the links
-  task automatic bring_up(int timeout_cycles);
-    logic [31:0] value;
-    bit          done;
-    int          waited;
+  task automatic enable_links();
     for (int p = 0; p < 8; p++)
       partner_restart[p]++;
     for (int p = 0; p < port_count; p++)
@@ -343,6 +340,13 @@ module murmanite_dll_tb;
     wait_cycles(4);
     calendar_check = 1;
     u_ahb.write(REG_LINK_ENABLE, (32'd1 << port_count) - 1);
+  endtask
+
+  task automatic bring_up(int timeout_cycles);
+    logic [31:0] value;
+    bit          done;
+    int          waited;
+    enable_links();
 
     waited = 0;
     do begin
@@ -1696,6 +1700,99 @@ module murmanite_dll_tb;
       u_ahb.expect_read(REG_PORT_STATUS + 12'(4 * p), 32'h7F, 32'h74, "PORT_STATUS after the PAD TS sets");
       cfg_expect_retrain[p] = 0;
     end
+  endtask
+
+  // ==========================================================================
+  // Training with an EIEOS after every TS1
+  // ==========================================================================
+
+  // Eight x1 ports train with an EIEOS after every TS1 of the partner, first
+  // from LINK_ENABLE and then from L0. Each training starts with a hold in
+  // which every eighth TS carries PAD link and lane numbers, so no port ever
+  // receives more than seven TS1 in a row with its numbers and every port
+  // must stay in TS1. Symbols 1 and 2 of an EIEOS are 00h, the link and lane
+  // numbers of port 0, so a port 0 that counted the EIEOS would reach eight
+  // after four TS1. Once the PAD sets end, every port must train to L0 and
+  // its first TS2 must follow eight TS1 in a row, counted without EIEOS.
+  task automatic run_eieos_count();
+    int retrains_before [8];
+    int waited;
+    bit done;
+    configure(3);
+    for (int p = 0; p < 8; p++) begin
+      cfg_eieos_every[p]   = 1;
+      cfg_pad_after_run[p] = 7;
+      cfg_train_hold[p]    = 1;
+      cfg_train_check[p]   = 1;
+    end
+    enable_links();
+    hold_in_ts1("from LINK_ENABLE");
+
+    // retrain from L0
+    for (int p = 0; p < 8; p++) begin
+      retrains_before[p]    = partner_retrains[p];
+      cfg_expect_retrain[p] = 1;
+      cfg_pad_after_run[p]  = 7;
+      cfg_train_hold[p]     = 1;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (partner_retrains[p] == retrains_before[p])
+          done = 0;
+    end while (!done && waited < 1000);
+    if (!done)
+      fail($sformatf("a port kept its data stream %0d cycles after its partner sent TS1", waited));
+    hold_in_ts1("from L0");
+    for (int p = 0; p < 8; p++)
+      cfg_expect_retrain[p] = 0;
+  endtask
+
+  task automatic hold_in_ts1(string start);
+    logic [31:0] status;
+    bit          left_ts1 [8];
+    int          waited;
+    bit          done;
+
+    // four reads of every port, 200 cycles apart
+    for (int p = 0; p < 8; p++)
+      left_ts1[p] = 0;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(200);
+      for (int p = 0; p < 8; p++) begin
+        u_ahb.read(REG_PORT_STATUS + 12'(4 * p), status);
+        if (status[2:0] != 3'd1 && !left_ts1[p]) begin
+          left_ts1[p] = 1;
+          fail($sformatf("port %0d left TS1 (PORT_STATUS %h) in a training %s with an EIEOS after every TS1 and PAD numbers in every eighth",
+                         p, status, start));
+        end
+      end
+    end
+
+    // PAD sets end, EIEOS stays
+    for (int p = 0; p < 8; p++) begin
+      cfg_pad_after_run[p] = 0;
+      cfg_train_hold[p]    = 0;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(50);
+      waited += 50;
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (!port_back(p))
+          done = 0;
+    end while (!done && waited < 6000);
+    if (!done)
+      fail($sformatf("links not up %0d cycles after the PAD sets of the training %s ended", waited, start));
+    else
+      note($sformatf("links up %0d cycles after the PAD sets of the training %s ended", waited, start));
+    wait_cycles(200);
+    for (int p = 0; p < 8; p++)
+      u_ahb.expect_read(REG_PORT_STATUS + 12'(4 * p), 32'h7F, 32'h74, "PORT_STATUS after a training with EIEOS after every TS1");
   endtask
 
   // Eight x1 ports receive back-to-back writes of 256 bytes for 6,000 cycles
@@ -3710,6 +3807,7 @@ module murmanite_dll_tb;
       "seq_limit":    run_seq_limit();
       "skp_x1_tlp":   run_skp_x1_tlp();
       "replay_order": run_replay_order();
+      "eieos_count":  run_eieos_count();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

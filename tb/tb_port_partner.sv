@@ -43,6 +43,8 @@ module tb_port_partner #(
   int          blocks_since_skp;
   int          ts_since_eieos;
   bit          eieos_due;
+  int          ts_run = 0;
+  int          ts_run_best;
   int          ts2_sent_after_rx;
   int          ts_sent_count;
   int          rx_ts_count;
@@ -345,6 +347,7 @@ module tb_port_partner #(
     train_tx_ts2   = 0;
     train_open_due = 0;
     sds_gap        = -1;
+    ts_run_best    = ts_run;
   endfunction
 
   function automatic void full_restart();
@@ -553,10 +556,16 @@ module tb_port_partner #(
 
   // Lanes left out of cfg_ts_lanes carry EIEOS in place of each TS. With
   // cfg_pad_ts_every at N, the Nth TS after each EIEOS and every Nth one
-  // after it carry PAD (F7h) link and lane numbers.
+  // after it carry PAD (F7h) link and lane numbers. With cfg_pad_after_run
+  // at N, a TS carries PAD numbers once N in a row have carried good ones.
+  //
+  // ts_run counts the TS sent in a row with good numbers on every lane. A
+  // TS that leaves out some lanes is taken as neither part of the run nor a
+  // break of it, so the run never falls below what the design can count.
   function automatic void send_os(int os_type);
     bit     ts;
     bit     pad;
+    bit     every_lane;
     block_t block;
     if (os_type == OS_SKP) begin
       push_all(skp_block());
@@ -564,6 +573,14 @@ module tb_port_partner #(
     end
     ts  = (os_type == OS_TS1) || (os_type == OS_TS2);
     pad = ts && cfg_pad_ts_every[PORT] > 0 && (ts_since_eieos + 1) % cfg_pad_ts_every[PORT] == 0;
+    pad |= ts && cfg_pad_after_run[PORT] > 0 && ts_run >= cfg_pad_after_run[PORT];
+    every_lane = 1;
+    for (int l = 0; l < lane_width; l++)
+      every_lane &= cfg_ts_lanes[PORT][l];
+    if (ts && every_lane) begin
+      ts_run      = pad ? 0 : ts_run + 1;
+      ts_run_best = (ts_run > ts_run_best) ? ts_run : ts_run_best;
+    end
     for (int l = 0; l < lane_width; l++) begin
       if (ts && !cfg_ts_lanes[PORT][l]) begin
         block = os_block(OS_EIEOS, l);
@@ -1040,6 +1057,8 @@ module tb_port_partner #(
           ts_since_eieos++;
           if (ts_since_eieos == 32 && !cfg_eieos_off[PORT])
             eieos_due = 1;
+          if (tx_state == T_TS1 && cfg_eieos_every[PORT] > 0 && ts_since_eieos >= cfg_eieos_every[PORT])
+            eieos_due = 1;
         end
       end
       T_SDS: begin
@@ -1162,6 +1181,10 @@ module tb_port_partner #(
                          ts_sent_count));
         if (all_good)
           train_rx_eieos = 0;
+        // the first TS2 needs eight TS in a row with good numbers, EIEOS not counted
+        if (cfg_eieos_every[PORT] > 0 && os_type == OS_TS2 && all_good && !rx_ts2_seen && ts_run_best < 8)
+          fail($sformatf("%s TS2 from the design, but at most %0d TS in a row with its numbers were sent",
+                         tag(), ts_run_best));
         if (os_type == OS_TS2 && all_good) begin
           train_rx_ts2++;
           rx_ts2_count++;
