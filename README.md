@@ -140,9 +140,14 @@ The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
 `bf7fd22` (`fc_init2_order` on that of commit `c836810`, `skp_x1_tlp` and
 `replay_order` on that of commit `fea68c4`) and passes at seeds 1 to 10 on
-this commit. The twelve sign-off runs pass on it (`signoff run --only
-design,bench`: 24 of 24 items, workload 973 transmit and 981 receive beats
-per kilocycle, 20,090 cycles).
+this commit. The twelve sign-off runs of commit `77c6849` pass on it
+(`signoff run --only design,bench`: 24 of 24 items, workload 973 transmit
+and 981 receive beats per kilocycle, 20,090 cycles), and the top's mutant
+check on that commit catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in
+control (90%, bar 70%). One of the two survivors in control, link
+control's TS1 compare stuck at 1, is caught by the bench mode
+`eieos_count` on a copy of the RTL with that mutation, and the mode is now
+the thirteenth sign-off run; the mutant check has not run again with it.
 
 | Mend | Bench mode |
 |---|---|
@@ -205,7 +210,7 @@ commands on that folder.
 Closed: the specification, interface and review table, with the review of
 the changes after RTL freeze (PF-5 by the lane table); the reference model
 and both Murphi models; the RTL of both levels; the self-checking
-testbench (12 runs, both throughput figures, coverage at both levels);
+testbench (13 runs, both throughput figures, coverage at both levels);
 constraints of both modes; scan chains with their shift simulation; the
 sign-off of both levels with the release bars; the own scripts on R41; the
 per-lane table from R41's routed hierarchy; the integration datasheet and
@@ -268,7 +273,9 @@ reason why no port behaviour can change: the end flag differs only on a
 beat of 6 DW or fewer that does not end a packet, which the sequencer never
 sends, and each reset mutant affects state that is flushed or rewritten
 before it is read. The memory rows that the lane bus mutant could write in
-its one cycle were not all traced.
+its one cycle were not all traced. The other survivor in control, a
+reset held off from a lane's block-alignment progress count, was not
+analysed and has no test of its own.
 
 ## 4 Building and testing
 
@@ -280,7 +287,7 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Twenty-four bench modes stand outside the twelve that sign-off makes. Each
+Twenty-four bench modes stand outside the thirteen that sign-off makes. Each
 of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
