@@ -92,8 +92,7 @@
       "+test=resets",
       "+test=registers",
       "+test=gap",
-      "+test=fc_init2",
-      "+test=eieos_count"
+      "+test=fc_init2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -144,10 +144,14 @@ this commit. The twelve sign-off runs of commit `77c6849` pass on it
 (`signoff run --only design,bench`: 24 of 24 items, workload 973 transmit
 and 981 receive beats per kilocycle, 20,090 cycles), and the top's mutant
 check on that commit catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in
-control (90%, bar 70%). One of the two survivors in control, link
-control's TS1 compare stuck at 1, is caught by the bench mode
-`eieos_count` on a copy of the RTL with that mutation, and the mode is now
-the thirteenth sign-off run; the mutant check has not run again with it.
+control (90%, bar 70%). One of the two survivors in control is link
+control's TS1 compare stuck at 1. The bench mode `eieos_count` catches
+that mutation, made by hand in port 0's lane of a copy of the RTL, at seeds
+1 to 3, but it stands outside the sign-off runs, because the sign-off
+command takes at most twelve, and a mutant check with it as a thirteenth
+run still reported the mutant as surviving. Which lane the command's
+mutant changes was not found, and for a lane other than port 0's first no
+ordered set but a TS carries matching link and lane numbers.
 
 | Mend | Bench mode |
 |---|---|
@@ -210,7 +214,7 @@ commands on that folder.
 Closed: the specification, interface and review table, with the review of
 the changes after RTL freeze (PF-5 by the lane table); the reference model
 and both Murphi models; the RTL of both levels; the self-checking
-testbench (13 runs, both throughput figures, coverage at both levels);
+testbench (12 runs, both throughput figures, coverage at both levels);
 constraints of both modes; scan chains with their shift simulation; the
 sign-off of both levels with the release bars; the own scripts on R41; the
 per-lane table from R41's routed hierarchy; the integration datasheet and
@@ -287,12 +291,12 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Twenty-four bench modes stand outside the thirteen that sign-off makes. Each
+Twenty-five bench modes stand outside the twelve that sign-off makes. Each
 of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
 `rx_tail`, `rx_digest`, `tx_x1`, `skp_x1_tlp` and `replay_order` shows one
-defect of release 1.0 (section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
+defect of release 1.0 (section 2). `eieos_count` trains eight x1 ports against partners that send an EIEOS after every TS1 (section 3). `fc_limits` repeats the cut phase of `resets` with the AHB and
 core resets in traffic. Three receive runs fail on this line's receive path
 (section 3): `x1_stall` (eight x1 ports, back-to-back 256-byte writes,
 random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
