@@ -199,11 +199,49 @@ core_clk is +12.8 ps (``u_csr/fifo_event[7]``).
    slack at ss: setup 7.7 ps, hold 8.1 ps
    slack at ff: setup 6.3 ps, hold 5.0 ps
 
-8 Not done
+8 Whole run
+===========
+
+The top's whole run with the release bars (``signoff run --release -j 6``,
+commit ``fea68c4``, on R44's build folder) was made as a trial of this
+line's later stages. Its checkout had no lock folder beside it, so
+``lock`` was not applicable. The checks that had ended when this record
+was written are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, design, structure, equiv, bench, coverage, crossings
+     - pass (2, 14, 7, 6, 24, 3 and 7 items)
+   * - lvs, placement, grid, gatesim, rtl
+     - pass (7, 4, 7, 24 and 6 items)
+   * - parasitics, slack, corners
+     - pass (3, 42 and 11 items)
+   * - electrical
+     - fail, 7 of 13 items
+
+The electrical check fails on one pin in both modes and at every corner.
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst slew_buffer_1/A 0.3231 ns (at most 0.32)
+   fail slew/func/FF: 1 pins over; worst slew_buffer_1/A 0.3255 ns (at most 0.32)
+
+``slew_buffer_1`` is one of the ECO's four slew buffers. The ECO moved the
+one far load of the tie-low net ``rtl_tie_lo_0`` to it and placed it at
+that load, so the buffer's input took the same long wire from the weak tie
+cell, and the violation moved from the load to the buffer. A far load of a
+tie net needs a tie cell of its own beside it rather than a buffer. The
+ECO script is not yet mended, so R45's ECO will meet the same case if its
+tie nets are placed alike.
+
+9 Not done
 ==========
 
-The whole run of the top on R44 (``signoff run --release``) was running
-when this record was written. The own scripts were not run on R44. R44
-lacks the mends of commit ``3870b4b``, so it is replaced by R45
-(``r45_top_rebuild.rst``) and none of its figures is a sign-off figure of
-the present RTL.
+The rest of the whole run (DRC, IR drop, power, clocks and the remaining
+checks) was running when this record was written. The own scripts were
+not run on R44. R44 lacks the mends of commit ``3870b4b``, so it is
+replaced by R45 (``r45_top_rebuild.rst``) and none of its figures is a
+sign-off figure of the present RTL.

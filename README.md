@@ -229,7 +229,13 @@ sign-off command, so they do not stop it):
   final stage, whole sign-off run and own scripts are not done (row
   `rebuild`). The partition's layout (R42) needs no rebuild, since its RTL
   has not changed, but its whole run, whose bench runs on the top's RTL,
-  last passed on commit `64b1e19` and has not run on this RTL.
+  last passed on commit `64b1e19` and has not run on this RTL. R44's whole
+  run with the release bars, a trial on the RTL of commit `ae5a0ca`,
+  passed every check that had ended when this commit was made but
+  `electrical`: the ECO moved the one far load of a tie-low net to a slew
+  buffer placed at that load, and the buffer's input reads 323 to 326 ps
+  against 320 ps. Such a load needs a tie cell of its own, which the ECO
+  script does not yet place (`runs/records/r44_top_rebuild.rst`, section 8).
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
   link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
@@ -296,7 +302,7 @@ of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
 `rx_tail`, `rx_digest`, `tx_x1`, `skp_x1_tlp` and `replay_order` shows one
-defect of release 1.0 (section 2). `eieos_count` trains eight x1 ports against partners that send an EIEOS after every TS1 (section 3). `fc_limits` repeats the cut phase of `resets` with the AHB and
+defect of release 1.0 (section 2). `eieos_count` trains eight x1 ports against partners that send an EIEOS after every TS1 (section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
 core resets in traffic. Three receive runs fail on this line's receive path
 (section 3): `x1_stall` (eight x1 ports, back-to-back 256-byte writes,
 random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
