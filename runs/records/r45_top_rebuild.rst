@@ -66,10 +66,31 @@ outputs, which the clock tree closes, as in R43 and R44.
 The clock tree's estimated core_clk arrivals at the top's registers are
 433.8 to 506.8 ps at SS and 243.2 to 284.1 ps at FF.
 
-2 Not done
+2 Global route
+==============
+
+Global routing took 484 s and ended with no congested edge. Before its
+repair the report with both corners loaded read the figures below, where
+the ``tx_data`` outputs give the setup row at SS and the hold row at FF, as
+in R43 and R44. ``repair_design`` then inserted 3,011 buffers in 2,341 nets,
+and the setup repair started from -165.2 ps at ``u_link_control/ts_count[6]``
+(R44: -148.2 ps at ``ts_count[19]``).
+
+.. code-block:: text
+
+   global route: 484 s
+   global route: 0 congested edges
+   corner   check      WNS ps       TNS ps
+   ss       setup      -277.7    -214234.5
+   ss       hold        -28.5      -5750.0
+   ff       setup       -30.5      -6306.0
+   ff       hold       -242.2     -61924.1
+   [INFO RSZ-0038] Inserted 3011 buffers in 2341 nets.
+
+3 Not done
 ==========
 
-The repair on global route was running when this record was written. The
+The setup repair on global route was running when this record was written. The
 detailed route, the ECO stages, the final stage, the whole runs of both
 levels and the own scripts on R45 are not done, so no figure of this
 record is a sign-off figure.
