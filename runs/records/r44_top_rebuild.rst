@@ -219,6 +219,8 @@ was written are listed below.
      - pass (7, 4, 7, 24 and 6 items)
    * - parasitics, slack, corners
      - pass (3, 42 and 11 items)
+   * - drc, mutants
+     - pass (3 and 2 items, 7,086 s and 7,311 s into the run)
    * - electrical
      - fail, 7 of 13 items
 
@@ -240,8 +242,10 @@ tie nets are placed alike.
 9 Not done
 ==========
 
-The rest of the whole run (DRC, IR drop, power, clocks and the remaining
-checks) was running when this record was written. The own scripts were
+The rest of the whole run (the timing audits of both modes at SS, which
+had run for more than 50 minutes, IR drop, power, clocks and the
+remaining checks) was running when this record was written, and its
+verdict is not known. The own scripts were
 not run on R44. R44 lacks the mends of commit ``3870b4b``, so it is
 replaced by R45 (``r45_top_rebuild.rst``) and none of its figures is a
 sign-off figure of the present RTL.
