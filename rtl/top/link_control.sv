@@ -251,14 +251,14 @@ module link_control
             end
           end
           LT_TS2: begin
-            if (port_fault[p]) begin
+            if (port_fault[p] || rx_err_framing[p]) begin
               state[p] <= LT_TS1;
             end else if (port_ts_done[p] && (ts2_sent[p] == 5'(TS2_SENT_NEEDED))) begin
               state[p] <= LT_SDS;
             end
           end
           LT_SDS: begin
-            if (port_fault[p] || port_exit_os[p]) begin
+            if (port_fault[p] || port_exit_os[p] || rx_err_framing[p]) begin
               state[p] <= LT_TS1;
             end else if (sds_sent[p] && rx_started[p]) begin
               state[p] <= LT_L0;
@@ -295,7 +295,9 @@ module link_control
   end
 
   // Both stream starts. The receive stream can start while the port is still
-  // in TS2, because the partner may finish training first.
+  // in TS2, because the partner may finish training first. A framing error
+  // in that stream then returns the port to TS1 as it does in L0, since the
+  // receive framer ignores the stream until the partner's next SDS.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!rst_n || (state[p] == LT_DETECT) || (state[p] == LT_TS1)) begin
