@@ -295,10 +295,12 @@ foreach line [split $text "\n"] {
     }
   }
 }
+# A tie net's far loads get a tie cell of their own instead, because a
+# buffer there reads the tie's slow ramp over the long wire (R44,
+# rtl_tie_lo_0: 323 to 326 ps at the buffer's input).
 set far_buffer_master BUFx4f_ASAP7_75t_L
 dict for {net_name iterms} $far_loads {
   set net  [[ord::get_db_block] findNet $net_name]
-  set name slew_buffer_[llength $added_cells]
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
@@ -306,12 +308,33 @@ dict for {net_name iterms} $far_loads {
     set x [expr {$x + $load_x / [llength $iterms]}]
     set y [expr {$y + $load_y / [llength $iterms]}]
   }
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $far_buffer_master] $name]
-  set far_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
+
+  set tie_master ""
+  foreach net_iterm [$net getITerms] {
+    set driver_master [[$net_iterm getInst] getMaster]
+    if {[$net_iterm getIoType] eq "OUTPUT" && [string match TIE* [$driver_master getName]]} {
+      set tie_master $driver_master
+    }
+  }
+
+  if {$tie_master ne ""} {
+    set name slew_tie_[llength $added_cells]
+    set cell [odb::dbInst_create [ord::get_db_block] $tie_master $name]
+    set far_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    foreach cell_iterm [$cell getITerms] {
+      if {[$cell_iterm getIoType] eq "OUTPUT"} {
+        $cell_iterm connect $far_net
+      }
+    }
+  } else {
+    set name slew_buffer_[llength $added_cells]
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $far_buffer_master] $name]
+    set far_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $far_net
+  }
+  $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $cell setPlacementStatus PLACED
   move_loads $iterms $far_net
   lappend added_cells $name
   puts "eco: [llength $iterms] loads of $net_name moved to $name"
