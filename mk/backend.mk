@@ -26,6 +26,12 @@ FORWARDED_CLOCKS_lane_pair := txclk_0 tx_data_0* txclk_1 tx_data_1*
 FINAL_FROM_lane_pair     := eco
 FINAL_FROM_murmanite_dll := eco_ports
 
+# The stage that the route stage opens. The top's first global route and
+# repair (route_global) take over two hours and are saved as a stage of
+# their own, so that a stopped run restarts after them.
+ROUTE_FROM_lane_pair     := cts
+ROUTE_FROM_murmanite_dll := route_global
+
 # The top's stages from the clock tree on take the routed partition, and
 # its corner reports the partition's view of the same corner.
 BACKEND_VIEWS_murmanite_dll := $(PARTITION_ROUTED_LEF) $(PARTITION_ROUTED_LIBS) $(PARTITION_GDS)
@@ -57,8 +63,8 @@ $(BUILD)/$(1)/scan.stamp: FORCE $(BUILD)/$(1)/place.stamp
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/scan.stamp $(BACKEND_VIEWS_$(1))
 	$$(call update_stamp,$(BACKEND_COMMON) $(REPORT_COMMON) $(FLOW_DIR)/common/shift_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/cts.tcl $(call SDC_INPUTS,$(1)) $(call SDC_SHIFT,$(1)) $(BACKEND_VIEWS_$(1)) $(BUILD)/$(1)/scan.stamp)
 
-$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.stamp
-	$$(call update_stamp,$(BACKEND_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/route_detail.tcl),$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/$(1)/route_detail.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/cts.stamp)
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/$(ROUTE_FROM_$(1)).stamp
+	$$(call update_stamp,$(BACKEND_COMMON) $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/route_detail.tcl),$(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/$(1)/route_detail.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/$(ROUTE_FROM_$(1)).stamp)
 
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/route.stamp
 	$$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl $(wildcard $(FLOW_DIR)/$(1)/strip_feed.tcl $(FLOW_DIR)/$(1)/extract.tcl $(FLOW_DIR)/$(1)/repair.tcl $(FLOW_DIR)/$(1)/eco_checks.tcl) $(if $(wildcard $(FLOW_DIR)/$(1)/eco_route.tcl),$(FLOW_DIR)/$(1)/eco_route.tcl $(call SDC_SHIFT,$(1))) $(BUILD)/$(1)/route.stamp)
@@ -80,9 +86,9 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp $(BUILD)/$(1)/scan.odb
 	  || { tail -20 $(BUILD)/$(1)/cts_shift.log; exit 1; }
 	$(call corner_reports,$(1),cts,$(BACKEND_ENV_$(1)))
 
-# The top repairs at global route, then in a second session repairs
-# shift-mode hold and routes in detail.
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.odb
+# The top repairs on a fresh global route, then in a second session
+# repairs shift-mode hold and routes in detail.
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/$(ROUTE_FROM_$(1)).odb
 	$$($(1)_BACKEND_ENV) \
 	$(OPENROAD) $(FLOW_DIR)/$(1)/route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/route.log; exit 1; }
@@ -124,6 +130,18 @@ $(1)-gds:   $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The top's first global route and its repair
+$(BUILD)/murmanite_dll/route_global.stamp: FORCE $(BUILD)/murmanite_dll/cts.stamp
+	$(call update_stamp,$(BACKEND_COMMON) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/murmanite_dll/clock.tcl $(FLOW_DIR)/murmanite_dll/setup.tcl $(FLOW_DIR)/murmanite_dll/groute.tcl $(FLOW_DIR)/murmanite_dll/repair.tcl $(BUILD)/murmanite_dll/cts.stamp)
+
+$(BUILD)/murmanite_dll/route_global.odb: $(BUILD)/murmanite_dll/route_global.stamp $(BUILD)/murmanite_dll/cts.odb
+	$(murmanite_dll_BACKEND_ENV) \
+	$(OPENROAD) $(FLOW_DIR)/murmanite_dll/groute.tcl > $(BUILD)/murmanite_dll/groute.log 2>&1 \
+	  || { tail -20 $(BUILD)/murmanite_dll/groute.log; exit 1; }
+
+murmanite_dll-route_global: $(BUILD)/murmanite_dll/route_global.odb
+.PHONY: murmanite_dll-route_global
 
 # The top's input-port paths are judged against the clock reference that
 # flat timing of the hierarchy uses, and their cells take SLVT twins where
