@@ -141,12 +141,18 @@ module link_control
   logic [7:0]      port_ts2_rcvd;
   logic [7:0]      port_exit_os;
   logic [7:0]      port_fault;
+  logic [7:0]      port_ts2_exit;
 
-  // Counts restart on the move from TS1 to TS2, where only TS2 counts.
+  // Counts restart on the move from TS1 to TS2, where only TS2 counts, and
+  // on a return from TS2 to TS1. The TS2 count is held at its end in TS2,
+  // so without the clear a port sent back from TS2 would leave TS1 at once
+  // on the TS2 received before.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
+      port_ts2_exit[p]    = (state[p] == LT_TS2) && (port_fault[p] || rx_err_framing[p]);
       port_count_clear[p] = ((state[p] != LT_TS1) && (state[p] != LT_TS2)) ||
-                            ((state[p] == LT_TS1) && port_ts_done[p]);
+                            ((state[p] == LT_TS1) && port_ts_done[p]) ||
+                            port_ts2_exit[p];
     end
   end
 
@@ -251,7 +257,7 @@ module link_control
             end
           end
           LT_TS2: begin
-            if (port_fault[p] || rx_err_framing[p]) begin
+            if (port_ts2_exit[p]) begin
               state[p] <= LT_TS1;
             end else if (port_ts_done[p] && (ts2_sent[p] == 5'(TS2_SENT_NEEDED))) begin
               state[p] <= LT_SDS;
