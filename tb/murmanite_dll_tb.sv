@@ -3671,6 +3671,241 @@ module murmanite_dll_tb;
   endtask
 
   // ==========================================================================
+  // Framing error before L0
+  // ==========================================================================
+
+  localparam int FRAMING_RETURN_CYCLES = 600;
+
+  // Port blocks from the partner's release of TS1 to the end of the port's
+  // TS2, with the lane paths both ways. The release places that end inside
+  // the 28 blocks in which the port holds its SDS for the coming SKP.
+  localparam int SDS_HOLD_LEAD = 46;
+
+  // About 40% of each stream: the transaction layer presents TLPs in 40 of
+  // every 100 cycles, and each partner sends at most 12 short TLPs in them
+  bit pacing;
+
+  task automatic pace_traffic();
+    while (pacing) begin
+      for (int p = 0; p < port_count; p++) begin
+        cfg_tl_profile[p] = 3;
+        if (cfg_tlp_allowance[p] <= 0)
+          cfg_tlp_allowance[p] = 12;
+      end
+      wait_cycles(40);
+      for (int p = 0; p < port_count; p++)
+        cfg_tl_profile[p] = 0;
+      wait_cycles(60);
+    end
+  endtask
+
+  function automatic string training_name(logic [2:0] state);
+    case (state)
+      3'd0:    return "detect";
+      3'd1:    return "TS1";
+      3'd2:    return "TS2";
+      3'd3:    return "SDS";
+      3'd4:    return "L0";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  // Port 0's partner leaves its data stream with EDS and TS1 and opens its
+  // next stream, before the port is in L0, with a data block whose DW 0 is
+  // no token. The round aimed at TS2 has the partner send its SDS a few TS2
+  // early. The round aimed at the SDS state releases the partner from TS1
+  // so that the port ends its TS2 just before its next SKP and must hold
+  // its SDS, and the partner holds its own SDS until PORT_STATUS shows the
+  // port past TS2. The port must return to TS1, train again to L0 with its
+  // data link in DL_Active, and move traffic both ways.
+  task automatic framing_round(int round, bit in_sds, output bit back);
+    logic [31:0] status;
+    logic [2:0]  met;
+    logic [1:0]  lowest;
+    int          retrains;
+    int          bad_blocks;
+    int          port_sds;
+    int          started;
+    int          sent_at;
+    int          release_age;
+    int          tx_before;
+    int          rx_before;
+    bit          port_sds_first;
+    bit          entered_l0;
+    string       aim;
+    aim        = in_sds ? "SDS" : "TS2";
+    back       = 0;
+    bad_blocks = partner_bad_blocks[0];
+    port_sds   = partner_sds_seen[0];
+
+    cfg_ts2_delay[0] = $urandom_range(2, 6);
+    cfg_bad_block[0] = 1;
+    if (in_sds) begin
+      cfg_sds_hold[0]   = 1;
+      cfg_train_hold[0] = 1;
+    end else begin
+      cfg_sds_early[0]        = $urandom_range(5, 8);
+      cfg_recovery_request[0] = 1;
+    end
+    started = cycle;
+
+    // SDS round: the port waits in TS2 until the partner leaves TS1
+    if (in_sds) begin
+      release_age = 370 - SDS_HOLD_LEAD - $urandom_range(0, 3);
+      wait_cycles(300);
+      while (partner_skp_age[0] != release_age && cycle - started < 3000)
+        wait_cycles(1);
+      cfg_train_hold[0] = 0;
+      u_ahb.read(REG_PORT_STATUS, status);
+      $display("round %0d: partner leaves TS1 %0d blocks after the port's SKP, port in %s", round, release_age,
+               training_name(status[2:0]));
+    end
+
+    // training up to the bad block
+    met = 3'd0;
+    do begin
+      u_ahb.read(REG_PORT_STATUS, status);
+      if (partner_bad_blocks[0] == bad_blocks)
+        met = status[2:0];
+      if (cfg_sds_hold[0] && partner_sds_held[0] && status[2:0] == 3'd3) begin
+        $display("round %0d: port in SDS, partner SDS released %0d blocks after the port's SKP, port SDS %0s", round,
+                 partner_skp_age[0], partner_sds_seen[0] != port_sds ? "already received" : "not yet received");
+        cfg_sds_hold[0] = 0;
+      end
+    end while (partner_bad_blocks[0] == bad_blocks && cycle - started < 4000);
+    port_sds_first = partner_sds_seen[0] != port_sds;
+    retrains       = partner_retrains[0];
+    sent_at        = cycle;
+    if (partner_bad_blocks[0] == bad_blocks) begin
+      fail($sformatf("round %0d: port 0's partner sent no SDS %0d cycles into its retrain (PORT_STATUS %h)", round,
+                     cycle - started, status));
+      cfg_sds_hold[0]   = 0;
+      cfg_sds_early[0]  = 0;
+      cfg_bad_block[0]  = 0;
+      cfg_train_hold[0] = 0;
+      return;
+    end
+
+    // the port meets the bad block and must go back to TS1
+    entered_l0 = 0;
+    do begin
+      u_ahb.read(REG_PORT_STATUS, status);
+      if (status[2:0] == 3'd4)
+        entered_l0 = 1;
+      else if (!entered_l0 && (status[2:0] == 3'd2 || status[2:0] == 3'd3))
+        met = status[2:0];
+    end while (partner_retrains[0] == retrains && cycle - sent_at < FRAMING_RETURN_CYCLES);
+    $display("round %0d (aimed at %s): the bad block met port 0 in %s, port SDS %0s before the partner's", round, aim,
+             training_name(met), port_sds_first ? "received" : "not received");
+    if (partner_retrains[0] == retrains)
+      fail($sformatf("round %0d: port 0 sent no TS1 within %0d cycles of a framing error in %s (PORT_STATUS %h)",
+                     round, FRAMING_RETURN_CYCLES, training_name(met), status));
+    else if (entered_l0 || port_sds_first)
+      fail($sformatf("round %0d: port 0 reached L0 or sent its SDS before the framing error", round));
+    else if (met != 3'(in_sds ? 3 : 2))
+      fail($sformatf("round %0d: the framing error met port 0 in %s, %s intended", round, training_name(met), aim));
+    else
+      $display("round %0d: port 0 back in TS1 %0d cycles after the bad block", round, cycle - sent_at);
+
+    // back to L0 with the data link kept
+    lowest  = 2'd3;
+    started = cycle;
+    do begin
+      u_ahb.read(REG_PORT_STATUS, status);
+      if (status[5:4] < lowest)
+        lowest = status[5:4];
+    end while (!(port_back(0) && status[2:0] == 3'd4) && cycle - started < RECOVERY_CYCLES);
+    if (!(port_back(0) && status[2:0] == 3'd4)) begin
+      fail($sformatf("round %0d: port 0 not back in L0 %0d cycles after the framing error (PORT_STATUS %h)", round,
+                     cycle - started, status));
+      return;
+    end
+    if (lowest != 2'd3)
+      fail($sformatf("round %0d: port 0 left DL_Active after the framing error (data link state %0d)", round,
+                     lowest));
+
+    // traffic both ways on the new streams
+    tx_before = total_tx_delivered(0);
+    rx_before = tl_rx_delivered[0];
+    wait_cycles(1500);
+    $display("round %0d: port 0 back in L0 after %0d cycles, then moved %0d and %0d TLPs in 1500 cycles", round,
+             cycle - started - 1500, total_tx_delivered(0) - tx_before, tl_rx_delivered[0] - rx_before);
+    if (total_tx_delivered(0) < tx_before + 20 || tl_rx_delivered[0] < rx_before + 20) begin
+      fail($sformatf("round %0d: port 0 moved %0d and %0d TLPs in the 1500 cycles after its return", round,
+                     total_tx_delivered(0) - tx_before, tl_rx_delivered[0] - rx_before));
+      return;
+    end
+    back = 1;
+  endtask
+
+  // Four x2 ports with short TLPs both ways. Port 0 meets a framing error
+  // in its partner's stream first in the SDS state and then in TS2, with
+  // delays drawn from the seed. No TLP may be lost, repeated to the
+  // transaction layer, or resent after the partner has acknowledged it.
+  task automatic run_framing_pre_l0();
+    logic [31:0] status;
+    int          link_before;
+    int          dups;
+    bit          back;
+    configure(2);
+    bring_up(6000);
+    start_traffic(3, 3);
+    pacing = 1;
+    fork
+      pace_traffic();
+    join_none
+    wait_dl_active(3000);
+    wait_cycles(1000);
+
+    measure_cycles   = 0;
+    tx_link_beats[0] = 0;
+    rx_link_beats[0] = 0;
+    measure_on       = 1;
+    wait_cycles(1000);
+    measure_on = 0;
+    $display("port 0 load: %0d and %0d of %0d beats carry packets, transmit and receive", tx_link_beats[0],
+             rx_link_beats[0], measure_cycles / 4);
+
+    link_before           = partner_link[0];
+    cfg_expect_retrain[0] = 1;
+    cfg_train_check[0]    = 1;
+    framing_round(0, 1, back);
+    if (back)
+      framing_round(1, 0, back);
+
+    pacing = 0;
+    wait_cycles(100);
+    for (int p = 0; p < port_count; p++)
+      cfg_tlp_allowance[p] = -1;
+    drain(6000);
+    report_traffic();
+    expect_flow(20);
+    expect_count(0, CNT_ROLLOVER, 0, 0, "REPLAY_NUM rollover");
+    if (partner_link[0] != link_before)
+      fail("the port 0 partner's data link went down");
+    u_ahb.read(REG_PORT_STATUS, status);
+    if (status[6:0] != 7'h74)
+      fail($sformatf("port 0 PORT_STATUS %h is not L0, DL_Active and locked", status));
+    if (int'(status[19:8]) != total_tx_delivered(0) % 4096)
+      fail($sformatf("port 0 NEXT_TRANSMIT_SEQ %0d, %0d TLPs sent", status[19:8], total_tx_delivered(0)));
+    if (int'(status[31:20]) != partner_tlps_sent[0] % 4096)
+      fail($sformatf("port 0 NEXT_RCV_SEQ %0d, %0d TLPs received", status[31:20], partner_tlps_sent[0]));
+
+    // Acknowledged both ways, and no replay timer fires afterwards
+    dups = partner_dups_received[0];
+    wait_cycles(1500);
+    if (partner_unacked[0] != 0)
+      fail($sformatf("the port 0 partner holds %0d TLPs that the design never acknowledged", partner_unacked[0]));
+    if (partner_dups_received[0] != dups)
+      fail($sformatf("port 0 replayed %0d TLPs after its partner had acknowledged all",
+                     partner_dups_received[0] - dups));
+    expect_count(0, CNT_ROLLOVER, 0, 0, "REPLAY_NUM rollover");
+    $display("port 0: %0d replayed TLPs received by the partner, %0d outside the unacknowledged ones",
+             partner_dups_received[0], partner_dups_outside[0]);
+    cfg_expect_retrain[0] = 0;
+  endtask
+
+  // ==========================================================================
   // Link formats against the reference model's vectors
   // ==========================================================================
 
@@ -3808,6 +4043,7 @@ module murmanite_dll_tb;
       "skp_x1_tlp":   run_skp_x1_tlp();
       "replay_order": run_replay_order();
       "eieos_count":  run_eieos_count();
+      "framing_pre_l0": run_framing_pre_l0();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -193,6 +193,15 @@ package murmanite_tb_pkg;
   int          partner_sds_seen [8];
   int          partner_ts1_returns [8];
 
+  // framing error at the start of a stream, per port
+  bit          cfg_sds_hold [8];
+  int          cfg_sds_early [8];
+  bit          cfg_bad_block [8];
+  bit          partner_sds_held [8];
+  int          partner_bad_blocks [8];
+  int          partner_dups_outside [8];
+  int          partner_skp_age [8];
+
   // sequence order at the partner and SKP spacing in a stream, per port
   int          partner_resumes_checked [8];
   int          partner_resume_ahead [8];
@@ -416,6 +425,13 @@ package murmanite_tb_pkg;
       partner_resume_seq[i]          = -1;
       partner_sds_seen[i]            = 0;
       partner_ts1_returns[i]         = 0;
+      cfg_sds_hold[i]                = 0;
+      cfg_sds_early[i]               = 0;
+      cfg_bad_block[i]               = 0;
+      partner_sds_held[i]            = 0;
+      partner_bad_blocks[i]          = 0;
+      partner_dups_outside[i]        = 0;
+      partner_skp_age[i]             = 0;
       partner_resumes_checked[i]     = 0;
       partner_resume_ahead[i]        = 0;
       partner_seq_ahead[i]           = 0;

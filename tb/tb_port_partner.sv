@@ -32,6 +32,9 @@ module tb_port_partner #(
   // 18 cycles. One x1 slot is added for the block the partner waits for.
   localparam int TAKE_TO_LINK_CYCLES = 26;
 
+  // Bytes 55h 03h 02h 01h, where a framing token must stand
+  localparam logic [31:0] NOT_A_TOKEN = 32'h0102_0355;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -73,6 +76,14 @@ module tb_port_partner #(
   bit          train_ts2_last;
   int          train_tx_ts2;
   int          sds_gap;
+  bit          sds_waiting;
+
+  // framing error at the start of a stream
+  bit          bad_block_due;
+  bit          dup_window;
+  bit          acked_mark_valid;
+  int          acked_mark;
+  int          received_mark;
 
   // transmit framing
   logic [31:0] cur_dws[$];
@@ -276,6 +287,7 @@ module tb_port_partner #(
     dup_q             = {};
     dropped_ack_valid = 0;
     dropped_ack_seq   = 0;
+    dup_window        = 0;
     lost_since_good   = 0;
     resume_check      = 0;
     dut_init2_seen    = 0;
@@ -348,6 +360,9 @@ module tb_port_partner #(
     train_open_due = 0;
     sds_gap        = -1;
     ts_run_best    = ts_run;
+    sds_waiting    = 0;
+
+    partner_sds_held[PORT] = 0;
   endfunction
 
   function automatic void full_restart();
@@ -383,6 +398,7 @@ module tb_port_partner #(
     touch_beat        = -1;
     touch_count       = 0;
     touch_bad         = 0;
+    bad_block_due     = 0;
     rx_group_dw       = 0;
     rx_group_busy     = 0;
     new_tlp_count     = 0;
@@ -969,11 +985,18 @@ module tb_port_partner #(
     int          index;
     block_t      block;
     bit          busy;
+    bit          bad;
+    bad           = bad_block_due;
+    bad_block_due = 0;
+    if (bad)
+      open_bad_block();
     total = 4 * lane_width;
     for (int i = 0; i < total; i++) begin
       busy = 0;
       if (next_is_os && i == total - 1) begin
         dws[i] = TOKEN_EDS;
+      end else if (bad) begin
+        dws[i] = (i == 0) ? NOT_A_TOKEN : TOKEN_IDL;
       end else begin
         if (cur_dws.size() == 0)
           pick_packet(total - 1 - i + (next_is_os ? 0 : blocks_after * total));
@@ -997,6 +1020,32 @@ module tb_port_partner #(
         block.data[8*j +: 8] = dws[index / 4][8 * (index % 4) +: 8];
       end
       lane_tx_q[physical_lane(PORT, l)].push_back(block);
+    end
+  endfunction
+
+  // The design drops the rest of this stream. Acks and Naks sent before it
+  // ended the old stream, so it may resend only TLPs that the partner had
+  // received by now and not acknowledged.
+  function automatic void open_bad_block();
+    partner_bad_blocks[PORT]++;
+    acked_mark_valid = acknak_sent;
+    acked_mark       = acknak_sent_seq;
+    received_mark    = (next_rcv_seq - 1) & 12'hFFF;
+    dup_window       = 1;
+    note($sformatf("%s partner opens its stream with no token in DW 0", tag()));
+  endfunction
+
+  function automatic void check_dup_window(int seq);
+    if (!dup_window)
+      return;
+    if (acked_mark_valid && seq_at_or_before(seq, acked_mark)) begin
+      partner_dups_outside[PORT]++;
+      fail($sformatf("%s design resent seq %0d, acknowledged up to %0d before the framing error", tag(), seq,
+                     acked_mark));
+    end else if (!seq_at_or_before(seq, received_mark)) begin
+      partner_dups_outside[PORT]++;
+      fail($sformatf("%s design resent seq %0d, received after the framing error (NEXT_RCV_SEQ was %0d)", tag(),
+                     seq, (received_mark + 1) & 12'hFFF));
     end
   endfunction
 
@@ -1038,6 +1087,14 @@ module tb_port_partner #(
       note($sformatf("%s partner leaves its data stream", tag()));
     end
 
+    // SDS held back by the run
+    if (sds_waiting && !cfg_sds_hold[PORT]) begin
+      sds_waiting            = 0;
+      partner_sds_held[PORT] = 0;
+      if (tx_state == T_TS2)
+        tx_state = T_SDS;
+    end
+
     case (tx_state)
       T_TS1, T_TS2: begin
         if (eios_due) begin
@@ -1066,6 +1123,11 @@ module tb_port_partner #(
         tx_state    = T_DATA;
         tx_group_dw = 0;
         replay_after_recovery();
+        if (cfg_bad_block[PORT]) begin
+          cfg_bad_block[PORT] = 0;
+          cfg_sds_early[PORT] = 0;
+          bad_block_due       = 1;
+        end
       end
       T_DATA: begin
         // a packet in progress ends before the EDS that closes the stream
@@ -1233,8 +1295,14 @@ module tb_port_partner #(
       tx_state          = T_TS2;
       ts2_sent_after_rx = 0;
     end
-    if (tx_state == T_TS2 && rx_ts2_count >= 8 && ts2_sent_after_rx >= 16 && cfg_train_hold[PORT] != 2)
-      tx_state = T_SDS;
+    if (tx_state == T_TS2 && rx_ts2_count >= 8 && ts2_sent_after_rx >= 16 - cfg_sds_early[PORT]
+        && cfg_train_hold[PORT] != 2) begin
+      if (cfg_sds_hold[PORT])
+        sds_waiting = 1;
+      else
+        tx_state = T_SDS;
+    end
+    partner_sds_held[PORT] = sds_waiting;
   endfunction
 
   // ==========================================================================
@@ -1452,6 +1520,7 @@ module tb_port_partner #(
       check_tx_tlp(body, 0);
     end else if (seq_at_or_before(seq, (next_rcv_seq - 1) & 12'hFFF)) begin
       partner_dups_received[PORT]++;
+      check_dup_window(seq);
       ack_due = 1;
     end else begin
       // A gap is expected only behind a TLP that the partner itself cut,
@@ -2026,6 +2095,10 @@ module tb_port_partner #(
         skp_spacing_seen = cfg_skp_spacing;
         rx_skp_gap       = -3;
       end
+      if (!mixed && blocks[0].ordered && os_type_of(blocks[0]) == OS_SKP)
+        partner_skp_age[PORT] = 0;
+      else
+        partner_skp_age[PORT]++;
       if (!mixed && blocks[0].ordered && os_type_of(blocks[0]) == OS_SKP) begin
         if (cfg_skp_spacing > 28 && rx_skp_gap >= 0 && rx_skp_gap != cfg_skp_spacing - 1)
           fail($sformatf("%s SKP after %0d blocks, SKP_INTERVAL is %0d", tag(), rx_skp_gap + 1, cfg_skp_spacing));
