@@ -584,7 +584,8 @@ REPLAY_NUM rollover returns the port to training (TS1) and leaves its data
 link state unchanged. A receive stream can start before the port is in L0,
 since the partner may send its SDS first, so a framing error in that stream
 also returns the port to TS1 from TS2 or from the SDS state. The stream
-starts again at the partner's next SDS. The port keeps NEXT_TRANSMIT_SEQ, the retry buffer, the
+starts again at the partner's next SDS. Every return to TS1 starts the
+count of received TS1 and TS2 afresh. The port keeps NEXT_TRANSMIT_SEQ, the retry buffer, the
 partner's credit limits, NEXT_RCV_SEQ with its Ack and Nak state, and every
 complete TLP held for the transaction layer. The transaction layer may go on
 presenting TLPs, which wait in the transmit buffers. Only a cleared
