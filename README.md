@@ -174,6 +174,7 @@ ordered set but a TS carries matching link and lane numbers.
 | The largest TLP is 71 DW (a 256-byte payload with a digest) | `rx_digest` |
 | At SKP_INTERVAL 28 or less a SKP waits while a port holds back a TLP longer than the room before the EDS, so an x1 port sends every TLP at every interval | `skp_x1_tlp` |
 | New TLPs that reach the framer while a replay is pending go out in the replay, so no new TLP goes ahead of it, also after a return to L0 | `replay_order` |
+| A framing error in a receive stream that starts before L0 returns the port to TS1 from TS2 and from the SDS state, and every return to TS1 starts the TS counts afresh | `framing_pre_l0` |
 
 The partner model checks in every mode that the port's first InitFC2 of each
 link is InitFC2-P and that it sends InitFC2-P, InitFC2-NP and InitFC2-Cpl in
@@ -297,12 +298,12 @@ partition's scan shift simulation, the four-state simulation of the RTL and
 the self-tests of the own scripts. It prints `N passed, N failed` and fails
 on any failure.
 
-Twenty-five bench modes stand outside the twelve that sign-off makes. Each
+Twenty-six bench modes stand outside the twelve that sign-off makes. Each
 of `recovery`, `sds_race`, `fc_init2_exit`, `fc_init2_order`, `fc_infinite`,
 `fc_update_short`, `skp_exit`, `reenable`, `ahb_cut`, `rx_burst`,
 `rx_refused`, `ack_burst`, `ack_fairness`, `seq_limit`, `rx_counts`,
-`rx_tail`, `rx_digest`, `tx_x1`, `skp_x1_tlp` and `replay_order` shows one
-defect of release 1.0 (section 2). `eieos_count` trains eight x1 ports against partners that send an EIEOS after every TS1 (section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
+`rx_tail`, `rx_digest`, `tx_x1`, `skp_x1_tlp`, `replay_order` and
+`framing_pre_l0` shows one defect of release 1.0 (section 2). `eieos_count` trains eight x1 ports against partners that send an EIEOS after every TS1 (section 2). `fc_limits` repeats the cut phase of `resets` with the AHB and
 core resets in traffic. Three receive runs fail on this line's receive path
 (section 3): `x1_stall` (eight x1 ports, back-to-back 256-byte writes,
 random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
