@@ -90,7 +90,11 @@ specification, sections 7.5 and 7.6). The die of R39 and R41 is 1.5%
 larger in area, inside the 2% goal, because the top's cells grew after the
 freeze and the floorplan of R37 on the derived outline started at 54.9%
 where the plan asks for 52% within 2 points. Its width is a whole number of
-steps of the partition grid. The four partitions stand on a strip of
+steps of the partition grid. From run R47 the die is 362.880 x 272.130 um,
+2.0% larger than the derived outline, because the mends after release 1.0
+raised the top to 54.3% at the floorplan (design specification, section
+7.5). The positions and views in this datasheet are those of R41's die
+until R47 is handed off. The four partitions stand on a strip of
 0.864 um along the south edge, two on each side of the PLL keep-out, and the
 SRAM macros sit below the north edge. The x origins of the partitions and
 macros lie on a 0.432 um grid, which holds the M3 and M5 tracks.

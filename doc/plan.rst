@@ -612,6 +612,14 @@ height follows at 4:3. On R37's netlist this floorplan reads 53.7% (trial
 R38). The channels and the keep-out are unchanged, and each end of the
 partition row gains 1.296 um.
 
+The mends after release 1.0 raised the top to 54.3% at the floorplan on
+that die (run R46). From run R47 the die is 362.880 x 272.130 um
+(98,750.5 um2), 2.0% above the derived outline and just inside its goal of
+98,758.4 um2. Its width stays a multiple of twice the partition grid, and
+its height is 0.01% short of 4:3, so that the area stays inside the goal.
+On R46's netlist this floorplan reads 53.95%, within the tolerance by 0.05
+points, so the top has no more room for cells inside its outline.
+
 7.6 Lane port strip
 -------------------
 

@@ -22,11 +22,13 @@ set placement_grid 0.432
 
 # The outline derived at RTL freeze (359.3 x 269.5 um) left the top at
 # 54.9% at the floorplan once the per-bank retry registers and the named
-# registers came in, so the die is taken 1.5% larger, inside the 2% goal.
-# Its width is on twice the partition grid, so that the keep-out's centre
-# lies on the grid and the inner partitions abut it, and its height is 4:3.
-set die_width      362.016
-set die_height     271.512
+# registers came in, and the mends after release 1.0 took it to 54.3% on
+# the die of 1.5% more, so the die is now taken 2.0% larger, at the edge of
+# its goal. Its width is on twice the partition grid, so that the keep-out's
+# centre lies on the grid and the inner partitions abut it, and its height
+# keeps the area under the goal, 0.01% off 4:3.
+set die_width      362.880
+set die_height     272.130
 set core_margin    1.080
 
 set partition_lef  $::env(PARTITION_LEF)
