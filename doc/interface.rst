@@ -598,7 +598,8 @@ L0 again. The exit from L0 cuts what is on the link at that moment:
 
 * A new TLP that is being sent is not completed. The rest of its slots carry
   IDL until the data stream ends, and its remaining beats are dropped. The
-  retry buffer holds all of it.
+  retry buffer holds all of it. In x1 this includes a TLP whose last DWs
+  were to go out in the port's next beat.
 * A port with unacknowledged TLPs replays them from the oldest once it is in
   L0 again, before any new TLP, whether or not it was replaying when it left
   L0. The partner may have lost the tail of the old stream and its Nak with

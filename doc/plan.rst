@@ -358,7 +358,25 @@ followed the last EIEOS.
 
 New TLPs go from the sequencer and ``tx_lcrc`` straight to the framer and are
 written to the retry buffer at the same time. The retry buffer is read only
-for a replay.
+for a replay. A new chunk that its slot does not take waits in the framer's
+pool of 32 entries, which all ports share. The ingress lets each of N ports
+hold 8/N chunks from its grant to the framer, but 4 in x1, so the pool holds
+every port's budget at once. The x1 budget covers the backlog that eight x1
+ports build while they wait for the same SKP.
+
+In x1 a pooled chunk that ends the TLP in progress short of the full beat is
+followed in the same beat by the port's next chunk, if that one starts a TLP,
+and the DWs that do not fit are carried to the port's next slot. The next
+chunk is the one behind it in the pool or, when the pool holds no other, the
+one arriving in the slot. A 70-DW TLP then takes 8.75 beats instead of 9,
+which lets a port send its backlog before the next SKP. Only x1 pairs, because
+a port's slots are further apart there than the pipeline from grant to framer,
+so every later chunk of the paired TLP arrives in time. A replayed TLP, a
+nullified first TLP and a second TLP of a single chunk are not paired. A DLLP
+that is due keeps the slot after the first TLP, unless the second TLP fits
+before the EDS only in this beat, as for a TLP that passes a DLLP below.
+Carried DWs lead the port's next beat and count against the room before the
+EDS.
 
 In a port's slot the framer continues a packet in progress first. At a
 packet boundary a DLLP that is due (Nak, Ack at the end of ACK_LATENCY,
@@ -366,7 +384,8 @@ InitFC or UpdateFC) goes ahead of a new or replayed TLP, and an early Ack
 fills only a slot that would otherwise carry IDL. A TLP that fits before the
 next EDS in this slot, but would not fit in the port's next slot behind the
 DLLP, is taken first instead. Otherwise it would wait for the ordered set
-and the room before the EDS would be sent as IDL.
+and the room before the EDS would be sent as IDL. A new TLP needs one DW of
+room more than its length, because it may still end nullified with EDB.
 
 A TLP passes a DLLP only while the room before the EDS is less than its
 length plus 9 DW, which is at most 80 DW for the longest packet. Every

@@ -1339,7 +1339,9 @@ module tb_port_partner #(
   // early Ack may fill the slots behind a due DLLP. Only the successor of the
   // last TLP before the mark is judged. A new one must have been taken from
   // tl_tx early enough to wait in the framer when the first DLLP left, and a
-  // replayed one follows a TLP of the same replay.
+  // replayed one follows a TLP of the same replay. A new TLP needs one DW
+  // more than its length, because the framer keeps room for the EDB that
+  // ends it if it is nullified later.
   function automatic void check_first_after_mark(int seq, logic [31:0] dw1);
     bit     dup;
     bit     waiting;
@@ -1361,7 +1363,7 @@ module tb_port_partner #(
       partner_marks_judged[PORT]++;
       if (dup)
         partner_replays_judged[PORT]++;
-      if (first_length <= first_room)
+      if (first_length + (dup ? 0 : 1) <= first_room)
         fail($sformatf("%s %s TLP seq %0d (%0d DW) went after the ordered set, with %0d DW of DLLPs and IDL before the EDS",
                        tag(), kind, seq, first_length, first_room));
     end

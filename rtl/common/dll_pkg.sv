@@ -44,6 +44,9 @@ package dll_pkg;
   // largest TLP on the link: STP, 4-DW header, 64 DW of data, digest, LCRC
   localparam int MAX_TLP_DW = 71;
 
+  // transmit chunks an x1 port may hold between its grant and the framer
+  localparam int X1_CHUNK_BUDGET = 4;
+
   // ports in a mode
   function automatic int unsigned ports_in_mode(input logic [1:0] mode);
     return 32'd1 << mode;

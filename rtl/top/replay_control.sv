@@ -41,6 +41,7 @@ module replay_control
   input  logic              new_take_sop,
   input  logic              new_take_eop,
   input  logic              new_take_nullify,
+  input  logic              new_take_pair,
   input  logic              replay_take,
   input  logic [2:0]        replay_take_port,
   input  logic              replay_restart,
@@ -317,6 +318,7 @@ module replay_control
   // one increment per pointer kind, for the port that moves it this cycle.
   logic [9:0] write_step [8];
   logic [9:0] sent_step;
+  logic [9:0] sent_pair_step;
   logic [9:0] next_step;
   logic [2:0] timer_port;
 
@@ -326,8 +328,9 @@ module replay_control
     end
   end
 
-  assign sent_step  = advance(sent_ptr[new_take_port], region_mask);
-  assign next_step  = advance(read_next[replay_take_port], region_mask);
+  assign sent_step      = advance(sent_ptr[new_take_port], region_mask);
+  assign sent_pair_step = (sent_ptr[new_take_port] + 10'd2) & region_mask;
+  assign next_step      = advance(read_next[replay_take_port], region_mask);
 
   // The timers are compared with the timeout one port per cycle, which
   // delays a timeout by at most seven cycles.
@@ -407,7 +410,11 @@ module replay_control
         end
 
         // chunks handed to the link
-        if (new_take && (int'(new_take_port) == p)) begin
+        // A paired take ends a TLP that is not nullified and starts the next.
+        if (new_take && new_take_pair && (int'(new_take_port) == p)) begin
+          sent_start[p] <= sent_step;
+          sent_ptr[p]   <= sent_pair_step;
+        end else if (new_take && (int'(new_take_port) == p)) begin
           if (new_take_sop) begin
             sent_start[p] <= sent_ptr[p];
           end

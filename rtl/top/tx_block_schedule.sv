@@ -23,6 +23,7 @@ module tx_block_schedule
   output logic             f_send,
   output logic             f_mark_here,
   output logic [6:0]       f_room,
+  output logic [6:0]       f_room_ahead,
   output logic             f_stream,
 
   // lane controls, registered
@@ -540,6 +541,7 @@ module tx_block_schedule
   assign f_mark_here = slot_mark_here[2];
   assign f_stream    = slot_stream[2];
   assign f_room      = slot_room[2];
+  assign f_room_ahead = slot_room[1];
 
   // ==========================================================================
   // Lane controls, three cycles after model time

@@ -128,6 +128,7 @@ module tx_datapath
   logic         new_take_sop;
   logic         new_take_eop;
   logic         new_take_nullify;
+  logic         new_take_pair;
 
   tx_ingress u_tx_ingress (
     .core_clk        (core_clk),
@@ -152,6 +153,7 @@ module tx_datapath
     .release_slot    (release_slot),
     .take_valid      (new_take),
     .take_port       (new_take_port),
+    .take_pair       (new_take_pair),
     .port_in_flight  (port_in_flight),
     .i_grant         (i_grant),
     .i_ready         (i_ready),
@@ -341,6 +343,7 @@ module tx_datapath
     .new_take_sop          (new_take_sop),
     .new_take_eop          (new_take_eop),
     .new_take_nullify      (new_take_nullify),
+    .new_take_pair         (new_take_pair),
     .replay_take           (replay_take),
     .replay_take_port      (c_port),
     .replay_restart        (replay_restart),
@@ -463,6 +466,7 @@ module tx_datapath
   logic         f_send;
   logic         f_mark_here;
   logic [6:0]   f_room;
+  logic [6:0]   f_room_ahead;
   logic         f_stream;
 
   tx_block_schedule u_tx_block_schedule (
@@ -480,6 +484,7 @@ module tx_datapath
     .f_send           (f_send),
     .f_mark_here      (f_mark_here),
     .f_room           (f_room),
+    .f_room_ahead     (f_room_ahead),
     .f_stream         (f_stream),
     .txb_frame        (txb_frame),
     .os_tx_type       (os_tx_type),
@@ -490,6 +495,7 @@ module tx_datapath
   tx_framer u_tx_framer (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .port_mode        (port_mode),
     .dl_state         (dl_state),
     .lt_l0            (lt_l0),
     .c_valid          (c_valid),
@@ -504,6 +510,7 @@ module tx_datapath
     .f_send           (f_send),
     .f_mark_here      (f_mark_here),
     .f_room           (f_room),
+    .f_room_ahead     (f_room_ahead),
     .f_stream         (f_stream),
     .replay_active    (replay_active),
     .replay_drain     (replay_drain),
@@ -522,6 +529,7 @@ module tx_datapath
     .new_take_sop     (new_take_sop),
     .new_take_eop     (new_take_eop),
     .new_take_nullify (new_take_nullify),
+    .new_take_pair    (new_take_pair),
     .replay_take      (replay_take),
     .replay_restart   (replay_restart),
     .dllp_take        (dllp_take),

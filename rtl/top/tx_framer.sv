@@ -7,6 +7,7 @@ module tx_framer
 (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic [1:0]        port_mode,
   input  logic [7:0][1:0]   dl_state,
   input  logic [7:0]        lt_l0,
 
@@ -25,6 +26,7 @@ module tx_framer
   input  logic              f_send,
   input  logic              f_mark_here,
   input  logic [6:0]        f_room,
+  input  logic [6:0]        f_room_ahead,
   input  logic              f_stream,
 
   // replayed chunks
@@ -49,6 +51,7 @@ module tx_framer
   output logic              new_take_sop,
   output logic              new_take_eop,
   output logic              new_take_nullify,
+  output logic              new_take_pair,
   output logic              replay_take,
   output logic              replay_restart,
   output logic              dllp_take,
@@ -62,7 +65,9 @@ module tx_framer
   output logic [255:0]      txb_data
 );
 
-  localparam int POOL = 8;
+  // The pool holds the budgets of all ports at once, and x1 has the most.
+  localparam int POOL    = NUM_PORTS * X1_CHUNK_BUDGET;
+  localparam int ENTRY_W = $clog2(POOL);
 
   // chunk: {len[6:0], data[255:0], count[3:0], sop, eop, nullify}
   localparam int CHUNK_W = 270;
@@ -92,16 +97,24 @@ module tx_framer
   // Skid pool
   // ==========================================================================
 
-  // Eight entries shared by all ports, one FIFO per port threaded through
-  // next pointers. The ingress keeps each port within 8/N chunks, counted
+  // Entries shared by all ports, one FIFO per port threaded through next
+  // pointers. The ingress keeps each port within its chunk budget, counted
   // from its grant to the framer, so the pool cannot overflow.
   logic [CHUNK_W-1:0] entry [POOL];
-  logic [2:0]  entry_next  [POOL];
-  logic [2:0]  entry_owner [POOL];
-  logic [POOL-1:0] entry_free;
-  logic [2:0]  queue_head  [8];
-  logic [2:0]  queue_tail  [8];
-  logic [3:0]  queue_count [8];
+  logic [ENTRY_W-1:0] entry_next  [POOL];
+  logic [2:0]         entry_owner [POOL];
+  logic [POOL-1:0]    entry_free;
+  logic [ENTRY_W-1:0] queue_head  [8];
+  logic [ENTRY_W-1:0] queue_tail  [8];
+  logic [3:0]         queue_count [8];
+  logic [ENTRY_W-1:0] head_ahead;
+
+  // The entry behind the slot's queue head is selected a cycle ahead and
+  // read for pairing and for the next candidate of a repeating port.
+  logic [ENTRY_W-1:0] second_now;
+  logic [CHUNK_W-1:0] second_read;
+
+  assign second_read = entry[second_now];
 
   logic        cand_valid;
   logic [CHUNK_W-1:0] cand;
@@ -205,26 +218,23 @@ module tx_framer
   assign open_now = open_ahead;
 
   // Only a chunk that starts a packet is checked for room. The new chunk's
-  // length comes with it, and the replayed one is parsed from its STP.
-  assign dllp_fits   = ({4'd0, held} + 7'd2) <= f_room;
-  assign new_fits    = cand_valid ? (({4'd0, held} + cand[269:263]) <= f_room)
-                                  : (({4'd0, held} + c_len) <= f_room);
-  assign replay_fits = ({4'd0, held} + 7'(replay_len)) <= f_room;
+  // length comes with it, and the replayed one is parsed from its STP. The
+  // room past the held DWs is formed a cycle ahead.
+  logic [6:0] room_left;
+
+  assign dllp_fits   = 7'd2 <= room_left;
+  assign new_fits    = cand_valid ? (cand[269:263] <= room_left) : (c_len <= room_left);
+  assign replay_fits = 7'(replay_len) <= room_left;
   assign chunk_fits  = in_replay ? replay_fits : new_fits;
 
   // Fit in the port's next slot, had a DLLP taken this one. A DLLP leaves
-  // one DW held only when it starts in the last DW. The held count only
-  // selects here, so these compares settle ahead of the ones above.
-  logic [7:0] new_len;
-  logic [7:0] replay_len_dw;
+  // one DW held only when it starts in the last DW, and the room of that
+  // slot is also formed a cycle ahead.
+  logic [6:0] room_later;
 
-  assign new_len       = {1'b0, (cand_valid ? cand[269:263] : c_len)};
-  assign replay_len_dw = {1'b0, 7'(replay_len)};
-  assign new_later     = (held == 3'd7) ? ((new_len + 8'd9) <= {1'b0, f_room})
-                                        : ((new_len + 8'd8) <= {1'b0, f_room});
-  assign replay_later  = (held == 3'd7) ? ((replay_len_dw + 8'd9) <= {1'b0, f_room})
-                                        : ((replay_len_dw + 8'd8) <= {1'b0, f_room});
-  assign chunk_later   = in_replay ? replay_later : new_later;
+  assign new_later    = cand_valid ? (cand[269:263] <= room_later) : (c_len <= room_later);
+  assign replay_later = 7'(replay_len) <= room_later;
+  assign chunk_later  = in_replay ? replay_later : new_later;
 
   // One candidate per cycle, so a DLLP taken for a port is not offered to
   // the same port in the next cycle. An early Ack only fills a slot that
@@ -271,6 +281,43 @@ module tx_framer
   assign dllp_take        = take_dllp;
   assign dllp_take_kind   = dllp_kind;
 
+  // ==========================================================================
+  // Pairing
+  // ==========================================================================
+
+  // In x1, a pooled chunk that ends the open TLP short of the full beat is
+  // followed in the same beat by the port's next chunk, when that one starts
+  // a TLP, and what wraps goes to the carry. The next chunk is the one
+  // behind it in the pool or, when the pool holds no other, the one arriving
+  // in the slot. Position, fit and carry of the second chunk are formed a
+  // cycle ahead from the queue of the next slot's port. Only x1 pairs,
+  // because a port's slots there are further apart than the pipeline from
+  // grant to framer, so the chunks of the paired TLP still come in time.
+  logic               pair_x1;
+  logic               pair_pool;
+  logic               pair_single;
+  logic               pair_input;
+  logic [2:0]         pair_start;
+  logic [6:0]         pair_len;
+  logic [6:0]         pair_room;
+  logic               pair_fits;
+  logic               pair_later;
+  logic               pair_dllp_wait;
+  logic               pair_take;
+  logic [255:0]       pair_data;
+
+  // A DLLP due on the port keeps the slot after the first TLP, as without
+  // pairing, unless the second TLP fits before the EDS only in this slot.
+  // The first TLP ends in this beat, so nothing is held in the next slot.
+  assign pair_input     = pair_single && c_valid && c_sop && !c_eop && (c_count == 4'd8);
+  assign pair_fits      = pair_pool ? (pair_len <= pair_room) : (c_len <= pair_room);
+  assign pair_later     = pair_pool ? (pair_len <= room_later) : (c_len <= room_later);
+  assign pair_dllp_wait = dllp_valid && !dllp_early && (dllp_port == port) && pair_later;
+  assign pair_take      = (pair_pool || pair_input) && f_send && f_stream && open_now && port_sending
+                       && !in_replay && !replay_drain[port] && !pair_dllp_wait && pair_fits;
+  assign pair_data      = pair_pool ? second_read[262:7] : c_data;
+  assign new_take_pair  = pair_take;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       last_dllp      <= 1'b0;
@@ -287,10 +334,18 @@ module tx_framer
 
   logic [7:0][31:0] chunk_rotated;
   logic [7:0][31:0] dllp_rotated;
-  logic [7:0][31:0] rotated;
+  logic [7:0][31:0] pair_rotated;
+  logic [7:0][31:0] beat_chunk;
+  logic [7:0][31:0] beat_pair;
+  logic [7:0][31:0] beat_dllp;
+  logic [7:0][31:0] beat_idle;
   logic [7:0][31:0] beat;
   logic [4:0]       total;
+  logic [2:0]       dllp_carry;
+  logic [2:0]       item_carry;
+  logic [2:0]       chunk_carry;
   logic [2:0]       carry_next_count;
+  logic [2:0]       repeat_count;
   logic [6:0][31:0] carry_next;
 
   // Chunks carry zeros past their count, so the DWs past the item are IDL.
@@ -301,35 +356,57 @@ module tx_framer
 
   // The item goes in after the held DWs, and what wraps round is held next.
   // Carry DWs past the new held count are never read. A DLLP wraps only
-  // its last DW, so the take decision drives just the first carry DW.
+  // its last DW, so the take decision drives just the first carry DW. A
+  // paired chunk replaces the words from its start on. The beat of every
+  // outcome is formed with the held DWs and the EDS first, so the take
+  // decisions only select at the end. The room check keeps every packet,
+  // carried DWs included, clear of the EDS position.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       chunk_rotated[i] = source_data[32*((i - int'(held)) & 7) +: 32];
       dllp_rotated[i]  = dllp_item[(i - int'(held)) & 7];
-      if (take_dllp) begin
-        rotated[i] = dllp_rotated[i];
-      end else if (take_chunk) begin
-        rotated[i] = chunk_rotated[i];
+      pair_rotated[i]  = pair_data[32*((i - int'(pair_start)) & 7) +: 32];
+      if (i < int'(held)) begin
+        beat_chunk[i] = carry_work[i];
+        beat_pair[i]  = carry_work[i];
+        beat_dllp[i]  = carry_work[i];
+        beat_idle[i]  = carry_work[i];
+      end else if (f_mark_here && (f_room[2:0] == 3'(i))) begin
+        beat_chunk[i] = TOKEN_EDS;
+        beat_pair[i]  = TOKEN_EDS;
+        beat_dllp[i]  = TOKEN_EDS;
+        beat_idle[i]  = TOKEN_EDS;
       end else begin
-        rotated[i] = 32'd0;
+        beat_chunk[i] = chunk_rotated[i];
+        beat_pair[i]  = (i >= int'(pair_start)) ? pair_rotated[i] : chunk_rotated[i];
+        beat_dllp[i]  = dllp_rotated[i];
+        beat_idle[i]  = 32'd0;
+      end
+      if (take_dllp) begin
+        beat[i] = beat_dllp[i];
+      end else if (take_chunk && pair_take) begin
+        beat[i] = beat_pair[i];
+      end else if (take_chunk) begin
+        beat[i] = beat_chunk[i];
+      end else begin
+        beat[i] = beat_idle[i];
       end
     end
-    for (int i = 0; i < 8; i++) begin
-      beat[i] = (i < int'(held)) ? carry_work[i] : rotated[i];
-    end
-    // the room check keeps every packet clear of the EDS position
-    if (f_mark_here) begin
-      beat[f_room[2:0]] = TOKEN_EDS;
-    end
     total            = {2'd0, held} + {1'b0, source_count};
+    dllp_carry       = (held == 3'd7) ? 3'd1 : 3'd0;
+    item_carry       = (total > 5'd8) ? 3'(total - 5'd8) : 3'd0;
+    chunk_carry      = pair_take ? pair_start : item_carry;
     if (take_dllp) begin
-      carry_next_count = (held == 3'd7) ? 3'd1 : 3'd0;
+      carry_next_count = dllp_carry;
+      repeat_count     = dllp_carry;
     end else if (take_chunk) begin
-      carry_next_count = (total > 5'd8) ? 3'(total - 5'd8) : 3'd0;
+      carry_next_count = chunk_carry;
+      repeat_count     = item_carry;
     end else begin
       carry_next_count = 3'd0;
+      repeat_count     = 3'd0;
     end
-    carry_next       = chunk_rotated[6:0];
+    carry_next       = pair_take ? pair_rotated[6:0] : chunk_rotated[6:0];
     if (take_dllp) begin
       carry_next[0]  = dllp_rotated[0];
     end
@@ -353,7 +430,7 @@ module tx_framer
 
   always_comb begin
     if (take_chunk) begin
-      open_next = !source_eop;
+      open_next = pair_take || !source_eop;
     end else if (take_dllp) begin
       open_next = 1'b0;
     end else begin
@@ -422,25 +499,61 @@ module tx_framer
   end
 
   // slot state of the next slot's port
+  logic       load_sent;
+  logic [2:0] held_kept;
+
+  assign load_sent = rst_n && (dl_state[next_port] != DL_INACTIVE) && lt_l0[next_port]
+                  && (next_port == port) && f_send;
+
+  always_comb begin
+    if (!rst_n || (dl_state[next_port] == DL_INACTIVE) || !lt_l0[next_port]) begin
+      held_kept = 3'd0;
+    end else if (next_port == port) begin
+      held_kept = held;
+    end else begin
+      held_kept = carry_count[next_port];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n || (dl_state[next_port] == DL_INACTIVE) || !lt_l0[next_port]) begin
-      held_ahead <= 3'd0;
       open_ahead <= 1'b0;
       left_now   <= 4'd0;
       last_now   <= 4'd0;
     end else if ((next_port == port) && f_send) begin
-      held_ahead <= carry_next_count;
       open_ahead <= open_next;
       left_now   <= left_next;
       last_now   <= last_next;
     end else if (next_port == port) begin
-      held_ahead <= held;
       open_ahead <= open_now;
     end else begin
-      held_ahead <= carry_count[next_port];
       open_ahead <= carry_open[next_port];
       left_now   <= replay_left[next_port];
       last_now   <= replay_last[next_port];
+    end
+  end
+
+  // The room is reduced by the held count a cycle ahead. A port that has
+  // consecutive slots (x8) never pairs and so holds no DWs, because chunks
+  // and DLLPs that start at DW 0 never wrap, so its room is not reduced.
+  // Below the held count nothing fits.
+  logic [6:0] room_past [10];
+
+  always_comb begin
+    for (int h = 0; h < 10; h++) begin
+      room_past[h] = (f_room_ahead >= 7'(h)) ? (f_room_ahead - 7'(h)) : 7'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_sent) begin
+      held_ahead <= repeat_count;
+      room_left  <= room_past[0];
+      room_later <= room_past[8];
+    end else begin
+      held_ahead <= held_kept;
+      room_left  <= room_past[{1'b0, held_kept}];
+      room_later <= (held_kept == 3'd7) ? room_past[9] : room_past[8];
     end
   end
 
@@ -460,67 +573,100 @@ module tx_framer
   // Pool update
   // ==========================================================================
 
-  logic        pop;
-  logic        push;
-  logic [2:0]  pop_entry;
-  logic [POOL-1:0] free_after_pop;
-  logic [2:0]  alloc;
-  logic [2:0]  head_ahead;
-  logic [2:0]  head_next;
+  logic               pop;
+  logic               push;
+  logic [ENTRY_W-1:0] pop_entry;
+  logic [POOL-1:0]    free_after_pop;
+  logic [ENTRY_W-1:0] alloc;
+  logic [ENTRY_W-1:0] head_next;
 
-  assign pop       = new_take && cand_valid;
-  assign push      = c_valid && port_active && !(new_take && !cand_valid);
-  assign pop_entry = head_ahead;
+  assign pop         = new_take && cand_valid;
+  assign push        = c_valid && port_active && !(new_take && !cand_valid) && !(pair_take && !pair_pool);
+  assign pop_entry   = head_ahead;
 
   // Queue counts are formed for both outcomes of the take, which arrives
   // last and only selects.
   logic [3:0] count_now;
   logic       push_any;
   logic [3:0] count_taken;
+  logic [3:0] count_paired;
   logic [3:0] count_kept;
   logic [3:0] count_next;
   logic       taken_empty;
+  logic       paired_empty;
   logic       kept_empty;
 
   assign count_now       = queue_count[port];
   assign push_any        = c_valid && port_active;
   assign count_taken     = cand_valid ? (count_now - 4'd1 + {3'd0, push_any}) : count_now;
+  assign count_paired    = count_now - 4'd2 + {3'd0, push_any};
   assign count_kept      = count_now + {3'd0, push_any};
-  assign count_next      = new_take ? count_taken : count_kept;
   assign taken_empty     = cand_valid ? (count_now == 4'd1) : (count_now == 4'd0);
+  assign paired_empty    = (count_now == 4'd2);
   assign kept_empty      = (count_now == 4'd0);
 
+  always_comb begin
+    if (new_take) begin
+      count_next = pair_take ? count_paired : count_taken;
+    end else begin
+      count_next = count_kept;
+    end
+  end
+
   // A new chunk is written to a free entry before the take decision is
-  // known. A free entry always exists then, because the chunk in the input
-  // register counts against the same eight chunks as the pool, and an
-  // entry written without a push stays free.
+  // known, and an entry written without a push stays free. The entry is
+  // chosen a cycle ahead among those free then, less the one written then,
+  // so an entry freed in a cycle waits one more. One is always left, because
+  // the chunk written in a cycle and the chunk arriving in the next both
+  // count against the same budgets as the pool.
+  logic [POOL-1:0]    free_ahead;
+  logic [ENTRY_W-1:0] alloc_next;
+
   always_comb begin
     free_after_pop = entry_free;
     if (pop) begin
       free_after_pop[pop_entry] = 1'b1;
     end
-    alloc = 3'd0;
+    if (pair_take && pair_pool) begin
+      free_after_pop[second_now] = 1'b1;
+    end
+    free_ahead = entry_free;
+    if (c_valid) begin
+      free_ahead[alloc] = 1'b0;
+    end
+    alloc_next = '0;
     for (int e = POOL - 1; e >= 0; e--) begin
-      if (entry_free[e]) begin
-        alloc = 3'(e);
+      if (free_ahead[e]) begin
+        alloc_next = ENTRY_W'(e);
       end
-    end
-  end
-
-  // queue head of the slot's port, selected a cycle ahead
-  always_comb begin
-    head_next = pop_entry;
-    if (pop) begin
-      head_next = entry_next[pop_entry];
-    end
-    if (push && (new_take ? taken_empty : kept_empty)) begin
-      head_next = alloc;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      head_ahead <= 3'd0;
+      alloc <= '0;
+    end else begin
+      alloc <= alloc_next;
+    end
+  end
+
+  // Queue heads for each outcome of the take. Only the head selected a
+  // cycle ahead leaves out pairing, because a port that pairs does not have
+  // the next slot.
+  logic [ENTRY_W-1:0] head_taken;
+  logic [ENTRY_W-1:0] head_paired;
+  logic [ENTRY_W-1:0] head_kept;
+  logic [ENTRY_W-1:0] head_after;
+
+  assign head_taken  = !cand_valid ? pop_entry : ((push_any && taken_empty) ? alloc : second_now);
+  assign head_paired = (push_any && paired_empty) ? alloc : entry_next[second_now];
+  assign head_kept   = (push_any && kept_empty) ? alloc : pop_entry;
+  assign head_after  = new_take ? (pair_take ? head_paired : head_taken) : head_kept;
+  assign head_next   = new_take ? head_taken : head_kept;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_ahead <= '0;
     end else if ((next_port == port) && port_active) begin
       head_ahead <= head_next;
     end else if (next_port == port) begin
@@ -530,14 +676,31 @@ module tx_framer
     end
   end
 
+  // The link read for a repeating port's next second entry is bypassed
+  // when the chunk pushed in this cycle becomes that entry.
+  logic [ENTRY_W-1:0] second_taken;
+  logic [ENTRY_W-1:0] second_kept;
+
+  assign second_taken = (push_any && (count_now == 4'd2)) ? alloc : entry_next[second_now];
+  assign second_kept  = (push_any && (count_now == 4'd1)) ? alloc : second_now;
+
+  always_ff @(posedge core_clk) begin
+    if (next_port != port) begin
+      second_now <= entry_next[queue_head[next_port]];
+    end else begin
+      second_now <= pop ? second_taken : second_kept;
+    end
+  end
+
+  // Owner and the tail's link are written before the take is known. An
+  // entry written without a push stays free, and when the take empties the
+  // queue the tail is freed in the same cycle, so neither is read.
   always_ff @(posedge core_clk) begin
     if (c_valid) begin
-      entry[alloc] <= c_chunk;
-    end
-    if (push) begin
+      entry[alloc]       <= c_chunk;
       entry_owner[alloc] <= port;
     end
-    if (push && !(new_take ? taken_empty : kept_empty)) begin
+    if (c_valid && port_active && (count_now != 4'd0)) begin
       entry_next[queue_tail[port]] <= alloc;
     end
   end
@@ -546,8 +709,8 @@ module tx_framer
     if (!rst_n) begin
       entry_free <= '1;
       for (int p = 0; p < 8; p++) begin
-        queue_head[p]  <= 3'd0;
-        queue_tail[p]  <= 3'd0;
+        queue_head[p]  <= '0;
+        queue_tail[p]  <= '0;
         queue_count[p] <= 4'd0;
       end
     end else begin
@@ -565,21 +728,26 @@ module tx_framer
           queue_count[p] <= 4'd0;
         end else if (p == int'(port)) begin
           queue_count[p] <= count_next;
-          if (pop) begin
-            queue_head[p] <= entry_next[pop_entry];
-          end
+          queue_head[p]  <= head_after;
           if (push) begin
             queue_tail[p] <= alloc;
-            if (new_take ? taken_empty : kept_empty) begin
-              queue_head[p] <= alloc;
-            end
           end
         end
       end
     end
   end
 
-  // candidate of the next slot's port
+  // candidate of the next slot's port and the chunk behind it
+  logic [CHUNK_W-1:0] head_chunk;
+  logic [ENTRY_W-1:0] second_entry;
+  logic [CHUNK_W-1:0] second_chunk;
+  logic [3:0]         second_start;
+
+  assign head_chunk   = entry[queue_head[next_port]];
+  assign second_entry = entry_next[queue_head[next_port]];
+  assign second_chunk = entry[second_entry];
+  assign second_start = {1'b0, carry_count[next_port]} + head_chunk[6:3];
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
@@ -596,15 +764,42 @@ module tx_framer
   logic [CHUNK_W-1:0] cand_taken;
   logic [CHUNK_W-1:0] cand_kept;
 
-  assign cand_taken = taken_empty ? c_chunk : (cand_valid ? entry[entry_next[pop_entry]] : cand);
+  assign cand_taken = taken_empty ? c_chunk : (cand_valid ? second_read : cand);
   assign cand_kept  = kept_empty ? c_chunk : cand;
 
   always_ff @(posedge core_clk) begin
     if (next_port != port) begin
-      cand <= entry[queue_head[next_port]];
+      cand <= head_chunk;
     end else begin
       cand <= new_take ? cand_taken : cand_kept;
     end
+  end
+
+  // pairing terms of the next slot's port
+  // The second chunk does not end its TLP and so is full, and the carry it
+  // leaves is as long as the first item and the held DWs.
+  logic first_ends;
+
+  assign first_ends = pair_x1 && (dl_state[next_port] != DL_INACTIVE) && lt_l0[next_port]
+                   && head_chunk[1] && !head_chunk[0] && (second_start <= 4'd7);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pair_x1     <= 1'b0;
+      pair_pool   <= 1'b0;
+      pair_single <= 1'b0;
+    end else begin
+      pair_x1     <= (port_mode == MODE_X1X8);
+      pair_pool   <= first_ends && (queue_count[next_port] >= 4'd2)
+                  && second_chunk[2] && !second_chunk[1] && (second_chunk[6:3] == 4'd8);
+      pair_single <= first_ends && (queue_count[next_port] == 4'd1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pair_start <= second_start[2:0];
+    pair_len   <= second_chunk[269:263];
+    pair_room  <= room_past[{1'b0, second_start[2:0]}];
   end
 
   // ==========================================================================

@@ -33,6 +33,7 @@ module tx_ingress
   input  logic         release_slot,
   input  logic         take_valid,
   input  logic [2:0]   take_port,
+  input  logic         take_pair,
   output logic [7:0]   port_in_flight,
 
   // registered beat
@@ -120,10 +121,12 @@ module tx_ingress
     end
   end
 
-  // Each port may hold 8/N chunks between this grant and the framer. A port
-  // is held off only by its own chunks, so a held-off port always has a
-  // chunk ready for each of its framer slots until new beats arrive.
-  assign port_budget = 4'd8 >> port_mode;
+  // Each port may hold 8/N chunks between this grant and the framer, and an
+  // x1 port more, so that the framer's pairing can make up a stall at an
+  // ordered set. A port is held off only by its own chunks, so a held-off
+  // port always has a chunk ready for each of its framer slots until new
+  // beats arrive.
+  assign port_budget = (port_mode == MODE_X1X8) ? 4'(X1_CHUNK_BUDGET) : (4'd8 >> port_mode);
   assign pending     = ((port_mode == MODE_X8) && grant_q) ? 4'd1 : 4'd0;
   assign budget_ok   = ({1'b0, port_count[next_port]} + {1'b0, pending} + 5'd1 <= {1'b0, port_budget})
                     && !port_flush[next_port];
@@ -246,7 +249,8 @@ module tx_ingress
   end
 
   // chunks per port: one per granted slot, returned by the sequencer when the
-  // slot carried nothing and by the framer when it takes the chunk
+  // slot carried nothing and by the framer when it takes the chunk, or two
+  // when it pairs
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!rst_n || port_flush[p]) begin
@@ -257,7 +261,8 @@ module tx_ingress
         // The sequencer's return comes late, so it only selects.
         count_base = port_count[p]
                    + {3'd0, (grant_q && (int'(slot_port) == p))}
-                   - {3'd0, (take_valid && (int'(take_port) == p))};
+                   - {2'd0, (take_valid && take_pair && (int'(take_port) == p)),
+                            (take_valid && !take_pair && (int'(take_port) == p))};
         port_count[p] <= (release_slot && (int'(i_port) == p)) ? (count_base - 4'd1) : count_base;
       end
     end

@@ -176,3 +176,16 @@ taken to a counterexample of the carry itself.
   checked, so the proof says nothing about queue order from then on. The
   carry result does not depend on it.
 * The proof does not decide whether the carry logic may be removed.
+
+5 After x1 pairing
+==================
+
+The framer now pairs TLPs in x1, so the held count leaves 0 there by design
+(record ``tx_x1_pace.rst``). ``make formal-framer-carry`` no longer
+elaborates: the checker binds the pool of 8 entries with 3-bit indices,
+which is now 32 entries with 5-bit indices, and its x1 budget of one chunk
+is now 4. A scratch run outside the repository bound a small checker with
+the new budget and the held-count assertion alone into the new RTL, and
+bounded model checking in x1 failed it at step 17, as expected. In the
+other modes the held count still stays 0, and the room check of a port
+with consecutive slots (x8) relies on it, but no proof covers the new pool.

@@ -236,15 +236,15 @@ sign-off command, so they do not stop it):
   buffer placed at that load, and the buffer's input reads 323 to 326 ps
   against 320 ps. Such a load needs a tie cell of its own, which the ECO
   script does not yet place (`runs/records/r44_top_rebuild.rst`, section 8).
-- Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
-  per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
-  link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
-  20 of them a port. Trials on simulation copies reached 970 only with a
-  framer that starts the next TLP in the last beat of the previous one, a
-  budget of 4 chunks a port and a pool of 32 entries, which costs a new
-  multiplexer on the framer's worst timing path and about 6,500 flip-flops
-  (`runs/records/tx_x1_pace.rst`). The workload run, with mixed sizes,
-  reads 973.
+- The transmit framer pairs TLPs in x1 (plan, section 4.3): eight x1 ports
+  with back-to-back 256-byte writes now carry 970 `tl_tx` beats per
+  kilocycle (`tx_x1`, seeds 1 to 6), where 957 was read before. The pool
+  grew from 8 to 32 entries, and the unit's own synthesis went from 4,761
+  to 11,553 flip-flops and from 28,067 to 81,269 cells
+  (`runs/records/tx_x1_pace.rst`). The partner model now counts the DW that
+  the framer keeps for the EDB of a new TLP when it judges a TLP held
+  behind a DLLP. The top's layout (R45) was started on the RTL before this
+  change, so it must be rebuilt from synthesis (row `rebuild`).
 - The receive path misses review cases R2-2 and PF-1 to PF-4: its egress
   is TLP-aligned and its hold buffer frees rows in write order, so TLPs are
   discarded and replayed under legal traffic, which the workload figure
@@ -266,15 +266,12 @@ sign-off command, so they do not stop it):
   random stalls within the bound, the hold buffer of this commit discards
   128 to 139 TLPs in 6,000 cycles, which replays recover (bench run
   `x1_stall`, which fails).
-- The transmit framer's held count stays zero. A probe build outside the
-  repository saw it at zero at every one of the 10,078 packet boundaries
-  of `workload` at seed 1, and `make formal-framer-carry` proves by
-  induction in all four port modes that it never leaves zero, under five
-  assumptions read from the upstream RTL and not proved (record
-  `runs/records/framer_carry_proof.rst`). The carry storage and the take
-  rule's compare for a held count of 7 therefore serve no function, and
-  the mutant that keeps the carry count through DL_Inactive cannot be
-  caught. The logic is not removed, since that changes the frozen RTL.
+- The transmit framer's held count leaves zero in x1, where the framer
+  pairs, and stays zero in the other modes, where the room check relies
+  on it. `make formal-framer-carry` no longer elaborates, because its
+  checker binds the pool of 8 entries and assumes the former x1 budget of
+  one chunk. A proof for the new pool and for the modes without pairing is
+  still to be written (row `framer_carry`).
 
 Four mutants of the top survive the sign-off runs, which the mutant check
 allows (26 of 30 caught): the lane bus and lane resets, and the LCRC
@@ -309,7 +306,7 @@ random stalls within the bound), `rx_pack` (back-to-back TLPs of 3 to 20
 and 68 DW at x8, then eight x1 ports in step, under one 32-cycle stall in
 every 700 cycles) and `rx_mixed` (x4x4, long writes on port 0 and 3-DW
 reads on port 1), which discard TLPs for a full hold buffer. At seeds 1 to
-10 of this commit every mode passes except these three and `tx_x1`. They
+3 of this commit every mode passes except these three, run at seed 1. They
 run on the bench that sign-off builds, from the repository's root, for example
 `signoff run signoff/murmanite_dll.toml --only design,bench --out
 build/bench`, then `build/bench/bench/obj/bench +test=fc_limits
@@ -333,7 +330,7 @@ The make targets are listed below.
 | `make early-lane_pair`, `make early-murmanite_dll` | `signoff run --early` on each level |
 | `make murmanite_dll-eco` | The top's repair on its extracted parasitics (taps, threshold swaps, load buffers, clock delays, hold buffers), the strip feed where the grid lacks it, and the route of the nets that it split, into `eco.odb`, which the final stage takes, as the partition's does |
 | `make murmanite_dll-eco_ports` | The top's threshold swaps on the ECO database, with no wire moved: clock buffers above port registers that lie more than 45 ps from the mean register arrival, then cells on input-port paths that miss the clock reference of flat timing, into `eco_ports.odb`, which the top's final stage takes |
-| `make formal-framer-carry` | Induction proof in SymbiYosys that the transmit framer's held count stays zero in every port mode, with cover tasks and a negative task that must fail |
+| `make formal-framer-carry` | Induction proof in SymbiYosys that the transmit framer's held count stays zero in every port mode, with cover tasks and a negative task that must fail. It no longer elaborates on the 32-entry pool (row `framer_carry`) |
 | `make handoff` | Hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes) in `build/handoff`, each opened once, with a manifest; it stops on a level without a final database or without the run and commit of its final stage (`HANDOFF_RUN_lane_pair=R37 HANDOFF_COMMIT_lane_pair=8fe97c2`, and the same for `murmanite_dll`) |
 | `make bench-launch-selftest` | The testbench's launch-edge check, shown to fail on launch flops moved to the falling edge |
 
