@@ -422,6 +422,26 @@ repository when the run was made.
      - -22.0 at placement
      - +1.2 at the tree
      - 0 (global route, 0 congested edges)
-     - repair on global route running when the record was written
+     - repair on global route running when the build machine was replaced; no database of it was left
      - 163,884 cells at synthesis
      - ``records/r45_top_rebuild.rst``
+   * - R46
+     - lane_pair
+     - ``make lane_pair-gds lane_pair-routed-views`` on a new build machine, commit ``887c730`` (partition RTL of R42); whole run with the release bars on commits ``d66878d`` and ``5beb622``
+     - +7.4 (shift, whole run)
+     - 0.0
+     - +5.8 (whole run)
+     - 0
+     - 0 (``drc`` passes)
+     - 31,995 cells at synthesis
+     - ``records/r46_rebuild.rst``
+   * - R46
+     - murmanite_dll
+     - ``make murmanite_dll-final`` from synthesis on the RTL of ``41a67b8`` (framing error before L0), stopped after the clock tree; partition of R46
+     - -80.3 at placement (``tx_data`` outputs), +0.1 after the tree
+     - -20.7 at placement
+     - -4.5 in the tree stage's report
+     - not routed
+     - not routed
+     - 163,637 cells at synthesis; floorplan check fails utilization/start (54.3%, 52% within 2 points)
+     - ``records/r46_rebuild.rst``
