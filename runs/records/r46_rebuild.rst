@@ -14,19 +14,21 @@ murmanite_dll-final`` with that partition copied into its build folder.
 The partition took 47 minutes to its routed views and repeats R42 in
 every figure of the whole run. The whole run with the release bars was
 made from commit ``d66878d``, whose top RTL carries the first mend of the
-framing error before L0. The partition's bench runs through the top's
-testbench, so its bench, gate and mutant checks ran on that top RTL.
+framing error before L0, and again from commit ``5beb622``, whose RTL
+carries both. The partition's bench runs through the top's testbench, so
+its bench, gate and mutant checks ran on that top RTL. Both runs ended in
+SIGNOFF PASS with 28 checks and the same figures. The second read:
 
 .. code-block:: text
 
    signoff run signoff/lane_pair.toml --release -j 4 -D build=<R46 build> --out <folder>
 
-   PASS  slack        36 of 36 items passed, 309 s
-   PASS  equiv        5 of 5 items passed, 724 s
-   PASS  bench        17 of 17 items passed, 1030 s
-   PASS  gatesim      24 of 24 items passed, 1264 s
-   PASS  mutants      2 of 2 items passed, 1454 s
-   PASS  rtl          5 of 5 items passed, 1483 s
+   PASS  slack        36 of 36 items passed, 192 s
+   PASS  equiv        5 of 5 items passed, 322 s
+   PASS  bench        17 of 17 items passed, 896 s
+   PASS  gatesim      24 of 24 items passed, 1092 s
+   PASS  rtl          5 of 5 items passed, 1284 s
+   PASS  mutants      2 of 2 items passed, 1289 s
    SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The run's figures are compared with R42's below.
