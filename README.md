@@ -14,16 +14,18 @@ integration datasheet are in `doc/`.
 The routed top of run R41, with its routing layers M2 to M7 (the red
 columns are the M7 straps). The four partitions stand on the strip of lane
 buffers along the south edge and are left blank, with the PLL keep-out
-between the inner pair. The placed top is in `runs/murmanite_dll_placed.png`
-and the routed partition in `runs/lane_pair_routed.png`.
+between the inner pair. The placed top of R47, on the larger die, is in
+`runs/murmanite_dll_placed.png` and the routed partition in
+`runs/lane_pair_routed.png`.
 
 Release 1.0 (the RTL of commit `68dd8b7`, laid out as R41) ended in SIGNOFF
 PASS at both levels under the release bars. The RTL of this commit carries
-the mends of defects found in release 1.0 (section 2). The top's rebuild
-from synthesis on this RTL (R45) had passed its clock tree and was in its
-repair on global route when this commit was made, so the layout figures
-below are those of R41 and of its RTL, and this commit is not signed off
-(section 3).
+the mends of defects found in release 1.0 (section 2). Its partition is
+laid out again (R46) and passes its whole run, but the top's rebuild on
+this RTL and a larger die (R47) had not finished when this commit was
+made (section 2). The last finished layout of the top is R41, of commit
+`68dd8b7`, so the layout figures below are those of R41 and of its RTL,
+and this commit is not signed off (section 3).
 
 ## 1 Targets and results
 
@@ -87,43 +89,60 @@ above, and every own script passed on R41 (floorplan checks 35 of 35, flat
 timing of both modes at SS and FF, clock figures, utilization, scan shift,
 four-state simulation).
 
-On a new build machine the partition was rebuilt from commit `bf7fd22`
-(R42, `runs/records/r42_partition_rebuild.rst`). It repeats R37 (setup
-+7.4 ps at SS, hold +5.8 ps at FF, 31,995 cells) and its whole run with the
-release bars ends in SIGNOFF PASS with 28 checks, on commit `2845a14`. The
-partition's RTL has not changed since. On commit `64b1e19`, whose
-partition RTL is this commit's (its top RTL and testbench lack only the
-InitFC2 order mend and its checks), the same whole run of the partition ends in
-SIGNOFF PASS again with 28 checks (54 minutes at 4 jobs), with its bench of
-17 items on the top's RTL and figures within those of R42.
+The partition's RTL has not changed since R42
+(`runs/records/r42_partition_rebuild.rst`). On a new build machine it was
+rebuilt once more from commit `887c730` (R46, `runs/records/r46_rebuild.rst`,
+47 minutes at 8 threads). It repeats R37 and R42 (setup +7.4 ps at SS, hold
++5.8 ps at FF, 31,995 cells), and its whole run with the release bars ends
+in SIGNOFF PASS with 28 checks on commit `5beb622`, whose RTL is this
+commit's, with its bench of 17 items on the top's RTL.
 
 R43 and R44 rebuilt the top from synthesis on the RTL of commits `524519e`
 and `ae5a0ca`, with the partition of R42 (`runs/records/r43_top_rebuild.rst`,
 `runs/records/r44_top_rebuild.rst`). Two more mends, the SKP that waits
 for a held-back TLP and the new TLPs that wait behind a replay (commit
-`3870b4b`), came while R44 was in its ECO, so R45 rebuilds the top from
-synthesis on the RTL of this commit, with the same partition
-(`runs/records/r45_top_rebuild.rst`). R44 went on through its ECO and
-final stage as a trial of the later stages. The stages reached are listed
-below beside R39.
+`3870b4b`), came while R44 was in its ECO, so R45 rebuilt the top from
+synthesis on that RTL (`runs/records/r45_top_rebuild.rst`). R44 went on
+through its ECO and final stage as a trial of the later stages. R45 was in
+its repair on global route when its build machine was replaced, and no
+database of it was left. R46 rebuilt the top on the RTL of commit
+`41a67b8`, which mends the framing error before L0, and reached its clock
+tree, but the floorplan check then failed one item: the top stood at 54.3%
+at the floorplan, where the plan asks for 52% within 2 points. R43 to R45
+stood at the same figure, and the check had not been run on them. The die
+is now 362.880 x 272.130 um (98,750.5 um2), 2.0% above the outline derived
+at RTL freeze and the most that its goal allows, and R47 rebuilds the top
+from its floorplan on it (`runs/records/r46_rebuild.rst`,
+`runs/records/r47_top_rebuild.rst`). The first global route and its repair
+of the top's route stage, which took over two hours in R44, are now a
+stage of their own (`route_global`), so that a stopped run restarts after
+them. The stages reached are listed below beside R39 and R44.
 
-| Stage | R39 | R44 | R45 |
+| Stage | R39 | R44 | R47 |
 |---|---|---|---|
-| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,722 (26,558 flip-flops) | 163,884 (26,582 flip-flops) |
-| Floorplan, utilization by the plan's definition | 53.7% | 54.3% | 54.3% |
-| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.4 ns | -80.3 ps, -22.0 ns |
+| Synthesis, standard cells | 160,658 (26,378 flip-flops) | 163,722 (26,558 flip-flops) | 163,637 (R46's netlist) |
+| Floorplan, utilization by the plan's definition | 53.7% | 54.3% | 54.0% (53.95%), floorplan check 35 of 35 |
+| Placement, setup WNS and TNS at SS | -80.3 ps, -21.2 ns | -80.3 ps, -20.4 ns | -80.3 ps, -20.6 ns |
 | Scan flops on a chain | 26,374 | 26,554 | 26,578 |
-| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,155, -0.2 ps | 2,062, -0.3 ps |
-| Global route | no overflow | no overflow, 0 congested edges | no overflow, 0 congested edges |
+| Clock tree: hold buffers, setup WNS at SS after its repair | 2,174, -0.2 ps | 2,155, -0.2 ps | 2,006, -0.1 ps |
+| Global route | no overflow | no overflow, 0 congested edges | no overflow, 0 congested edges (359 s) |
 | Repair on global-route parasitics, setup at SS and hold at FF | +6.8 ps, +5.1 ps (5,401 s and a second pass of 2,629 s) | -0.2 ps, +5.9 ps (7,875 s and a second pass of 2,543 s) | running |
-| Detailed route | no violation (1,715 s) | no violation, no antenna fault (4,467 s) | |
-| ECO repair, setup at SS and hold at FF | +11.2 ps, +5.0 ps | +13.9 ps, +5.0 ps (112 swaps, 419 hold buffers) | |
-| ECO route | 0 violations after three attempts | no violation, no antenna fault (2,078 s, second attempt) | |
-| Final stage, setup and hold at SS, setup and hold at FF | +7.7, +8.1, +6.3, +5.0 ps | +7.7, +8.1, +6.3, +5.0 ps | |
+| Detailed route | no violation (1,715 s) | no violation, no antenna fault (4,467 s) | not reached |
+| ECO repair, setup at SS and hold at FF | +11.2 ps, +5.0 ps | +13.9 ps, +5.0 ps (112 swaps, 419 hold buffers) | not reached |
+| ECO route | 0 violations after three attempts | no violation, no antenna fault (2,078 s, second attempt) | not reached |
+| Final stage, setup and hold at SS, setup and hold at FF | +7.7, +8.1, +6.3, +5.0 ps | +7.7, +8.1, +6.3, +5.0 ps | not reached |
 
 R44's stage `eco_ports` found every port register within 18.4 ps of the
 mean clock arrival and swapped nothing. The top's whole run on R44 was
-made as a trial of the sign-off of this line's later stages (section 3).
+made as a trial of the sign-off of this line's later stages. It failed
+`electrical` alone: the ECO moved the one far load of a tie-low net to a
+slew buffer placed at that load, and the buffer's input read 323 to 326 ps
+against 320 ps (`runs/records/r44_top_rebuild.rst`, section 8). The ECO
+now gives such a load a tie cell of the same master beside it instead. That
+branch of `flow/murmanite_dll/eco.tcl` was run on a copy of R46's first
+global-route database, where it moved one load of a tie-high net to a new
+tie cell and the driver check passed, but it has not met a real case in a
+layout.
 The ECO scripts were tried first on R43's routed database, which
 found two faults in `flow/murmanite_dll/eco.tcl`: a clock pin looked up by
 name stopped the stage, and slew buffers took the report's driver pins with
@@ -139,12 +158,13 @@ in `runs/r43_murmanite_dll_placed.png`.
 The RTL mends since release 1.0 are listed below with the bench mode that
 shows each. Every mode below fails on the RTL of release 1.0 or of commit
 `bf7fd22` (`fc_init2_order` on that of commit `c836810`, `skp_x1_tlp` and
-`replay_order` on that of commit `fea68c4`) and passes at seeds 1 to 10 on
-this commit. The twelve sign-off runs of commit `77c6849` pass on it
-(`signoff run --only design,bench`: 24 of 24 items, workload 973 transmit
-and 981 receive beats per kilocycle, 20,090 cycles), and the top's mutant
-check on that commit catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in
-control (90%, bar 70%). One of the two survivors in control is link
+`replay_order` on that of commit `fea68c4`, `framing_pre_l0` on that of
+commit `887c730`, and its TS2 round also on that of `164916c`) and passes
+at seeds 1 to 10 on this commit's RTL. The twelve sign-off runs pass on it
+(the test command on commit `4e1cb9f`: 24 of 24 bench items, workload 973
+transmit and 981 receive beats per kilocycle, 20,090 cycles), and the top's
+mutant check catches 26 of 30 (86.7%, bar 85%) and 18 of 20 in control
+(90%, bar 70%). One of the two survivors in control is link
 control's TS1 compare stuck at 1. The bench mode `eieos_count` catches
 that mutation, made by hand in port 0's lane of a copy of the RTL, at seeds
 1 to 3, but it stands outside the sign-off runs, because the sign-off
@@ -225,27 +245,27 @@ once, none failed).
 Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
-- The top's rebuild on this RTL (R45) has passed its clock tree and global
-  route and is in its repair on global route. Its detailed route, ECO,
-  final stage, whole sign-off run and own scripts are not done (row
-  `rebuild`). The partition's layout (R42) needs no rebuild, since its RTL
-  has not changed, but its whole run, whose bench runs on the top's RTL,
-  last passed on commit `64b1e19` and has not run on this RTL. R44's whole
-  run with the release bars, a trial on the RTL of commit `ae5a0ca`,
-  passed every check that had ended when this commit was made but
-  `electrical`: the ECO moved the one far load of a tie-low net to a slew
-  buffer placed at that load, and the buffer's input reads 323 to 326 ps
-  against 320 ps. Such a load needs a tie cell of its own, which the ECO
-  script does not yet place (`runs/records/r44_top_rebuild.rst`, section 8).
+- The top's rebuild on this RTL and die (R47) had passed its clock tree
+  and global route and was in its first repair when this commit was made. Its route stages, ECO, final stage, whole sign-off
+  run and own scripts are not done (row `rebuild`), so the mends of
+  section 2 are not laid out at the top, and the last finished layout of
+  the top is R41, of commit `68dd8b7`. The partition (R46) passes its whole
+  run on this RTL. The die grows to 2.0% above the derived outline, the
+  edge of its goal, and the top then reads 53.95% at the floorplan, 0.05
+  points inside the floorplan check's tolerance (R47, 35 of 35 items), so
+  the top has no room left for more cells.
 - Eight x1 ports with back-to-back 256-byte writes carry 957 `tl_tx` beats
   per kilocycle against 970 (`tx_x1`, row `tx_x1`). Each such TLP takes 9
   link beats, its last one 5 or 6 DW and IDL, so an x1 SKP interval holds
-  20 of them a port. Trials on simulation copies reached 970 only with a
-  framer that starts the next TLP in the last beat of the previous one, a
-  budget of 4 chunks a port and a pool of 32 entries, which costs a new
-  multiplexer on the framer's worst timing path and about 6,500 flip-flops
-  (`runs/records/tx_x1_pace.rst`). The workload run, with mixed sizes,
-  reads 973.
+  20 of them a port, and a port's ingress budget of 8/N chunks stops
+  `tl_tx` while a TLP waits for room before the SKP. Three attempts missed
+  (`runs/records/tx_x1_pace.rst`). The third, a framer that starts the next
+  TLP in the beat where the previous one ends, with a budget of 4 chunks at
+  x1 and a pool of 32 entries (commit `34b484d`, kept in the history and
+  not merged), reads 970 but takes the top from 163,637 to 207,368 cells
+  and to 62.7% at the floorplan on the largest die that the goal allows,
+  against 52% within 2 points. The workload run, with mixed sizes, reads
+  973.
 - The receive path misses review cases R2-2 and PF-1 to PF-4: its egress
   is TLP-aligned and its hold buffer frees rows in write order, so TLPs are
   discarded and replayed under legal traffic, which the workload figure
@@ -261,7 +281,12 @@ sign-off command, so they do not stop it):
   commit, where a port keeps rows for the replay of a refused TLP, `rx_pack`,
   `rx_mixed` and `x1_stall` discard 60, 56 and 63, 26, 26 and 25, and 128,
   139 and 130 TLPs at seeds 1 to 3, about twice as many as before, since
-  the kept rows narrow the room of the other ports.
+  the kept rows narrow the room of the other ports. The receive throughput
+  of eight x1 ports under such traffic therefore falls short of 970 beats
+  per kilocycle with no discard, which the workload figure (980) does not
+  show, since it counts link beats. A mend needs the packed receive stream
+  and the free-list rows of the design specification (section 12.1) inside
+  the top's outline, which none of the three rewrites reached.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
   x8 only. With eight x1 ports receiving back-to-back 256-byte writes under
   random stalls within the bound, the hold buffer of this commit discards
