@@ -90,7 +90,9 @@ and the setup repair started from -165.2 ps at ``u_link_control/ts_count[6]``
 3 Not done
 ==========
 
-The setup repair on global route was running when this record was written. The
-detailed route, the ECO stages, the final stage, the whole runs of both
-levels and the own scripts on R45 are not done, so no figure of this
-record is a sign-off figure.
+The setup repair on global route was running when its build machine was
+replaced, and no database of R45 was left. The detailed route, the ECO
+stages, the final stage, the whole runs of both levels and the own scripts
+on R45 were not done, so no figure of this record is a sign-off figure.
+R46 and R47 rebuild both levels (``runs/records/r46_rebuild.rst``,
+``runs/records/r47_top_rebuild.rst``).
