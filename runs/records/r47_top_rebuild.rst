@@ -96,7 +96,40 @@ in R43 to R45.
    ff       setup       -28.4      -5946.7
    ff       hold       -238.1     -59725.2
 
-3 Not done
+``repair_design`` then inserted 3,028 buffers in 2,376 nets, and the setup
+repair started from -101.0 ps at ``u_rx_datapath/u_rx_framer``
+(R45: -165.2 ps at ``u_link_control/ts_count[6]``).
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 3028 buffers in 2376 nets.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -101.035 |   -44169.1 |   -58256.7 |   3404 | u_rx_datapath/u_rx_framer/s5_seq_expected\[
+
+3 Route stage split
+===================
+
+The route stage's second session (``flow/murmanite_dll/route.tcl``) opens
+the database of ``route_global`` and applies the timing context again. It
+had not run in a layout, so it was run once on a copy of R47's clock tree
+database standing in for ``route_global.odb``, in a scratch folder, and
+stopped once its repair had started. The fresh global route, the SDC, the
+false path on the ``tx_data`` outputs and the reports ran as in the single
+session of R44, and the repair started:
+
+.. code-block:: text
+
+   groute_fresh: setup WNS -215.9 ps, TNS -145739.0 ps
+   corner   check      WNS ps       TNS ps
+   ss       setup      -215.9    -145739.0
+   ss       hold          7.5          0.0
+   ff       setup       165.7          0.0
+   ff       hold        -15.3       -323.1
+
+These figures are of an unrepaired tree database and say nothing of R47's
+route stage. Whether the two sessions give the same result as the single
+session of R44 is not known until R47 has routed.
+
+4 Not done
 ==========
 
 The repair on the first global route (stage ``route_global``) was running
