@@ -246,8 +246,9 @@ Open, each also in `signoff/pending` (these rows name no check of the
 sign-off command, so they do not stop it):
 
 - The top's rebuild on this RTL and die (R47) had passed its clock tree
-  and global route and was in its first repair when this commit was made. Its route stages, ECO, final stage, whole sign-off
-  run and own scripts are not done (row `rebuild`), so the mends of
+  and global route and was in its first repair when this commit was made.
+  Its route stages, ECO, final stage, whole sign-off run and own scripts
+  are not done (row `rebuild`), so the mends of
   section 2 are not laid out at the top, and the last finished layout of
   the top is R41, of commit `68dd8b7`. The partition (R46) passes its whole
   run on this RTL. The die grows to 2.0% above the derived outline, the
@@ -283,7 +284,7 @@ sign-off command, so they do not stop it):
   139 and 130 TLPs at seeds 1 to 3, about twice as many as before, since
   the kept rows narrow the room of the other ports. The receive throughput
   of eight x1 ports under such traffic therefore falls short of 970 beats
-  per kilocycle with no discard, which the workload figure (980) does not
+  per kilocycle with no discard, which the workload figure (981) does not
   show, since it counts link beats. A mend needs the packed receive stream
   and the free-list rows of the design specification (section 12.1) inside
   the top's outline, which none of the three rewrites reached.
