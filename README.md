@@ -282,10 +282,10 @@ sign-off command, so they do not stop it):
   commit, where a port keeps rows for the replay of a refused TLP, `rx_pack`,
   `rx_mixed` and `x1_stall` discard 60, 56 and 63, 26, 26 and 25, and 128,
   139 and 130 TLPs at seeds 1 to 3, about twice as many as before, since
-  the kept rows narrow the room of the other ports. The receive throughput
-  of eight x1 ports under such traffic therefore falls short of 970 beats
-  per kilocycle with no discard, which the workload figure (981) does not
-  show, since it counts link beats. A mend needs the packed receive stream
+  the kept rows narrow the room of the other ports. The receive target of
+  970 beats per kilocycle with no discard is therefore not met under such
+  traffic, although the workload figure (981) reaches 970, since it counts
+  link beats. The `tl_rx` beat rate of these runs is not measured. A mend needs the packed receive stream
   and the free-list rows of the design specification (section 12.1) inside
   the top's outline, which none of the three rewrites reached.
 - The stall bound of `tl_rx_ready` (32 low cycles in any 700) is derived at
