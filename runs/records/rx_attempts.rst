@@ -118,3 +118,16 @@ and the second as the best size and timing. A design that meets all bars
 needs the pick loop cut into registered stages without capping a port at
 one TLP every other cycle, and read-data queues of less than 8 pairs a
 macro that still cover the x1 traffic.
+
+5 Room in the outline
+=====================
+
+The bar of 20,000 cells above the frozen units no longer holds. On the die
+of R47 (362.880 x 272.130 um, the largest that the die-area goal allows)
+the top stands at 53.95% at the floorplan, where the floorplan check allows
+54% (52% within 2 points). The cells and macros take 36,066 um2 of the
+66,849 um2 that the die leaves outside the partitions and the keep-out, so
+about 32 um2 of cells, a few hundred small gates, can still be added. A
+rewrite of the receive path must therefore take no more area than the
+frozen units, or save area elsewhere in the top. The same holds for the
+transmit pairing of ``runs/records/tx_x1_pace.rst``, section 4.
