@@ -28,6 +28,21 @@ utilization lines read:
 The figure at the floorplan is 53.95% before rounding, so the top stands
 0.05 points inside the tolerance, on a die at the edge of its area goal.
 
+The sign-off command's early run on the same database, with the routed
+partition's views, passes every check that it makes:
+
+.. code-block:: text
+
+   signoff run signoff/murmanite_dll.toml -D build=<R47 build> -D partition_views=<R47 build>/lane_pair --early <R47 build>/murmanite_dll/scan.odb
+
+   PASS  placement    2 of 2 items passed, 20 s
+   PASS  constrained  19 of 19 items passed, 323 s
+   PASS  exceptions   3 of 3 items passed, 323 s
+   PASS  sdc          29 of 29 items passed, 324 s
+
+A first call named the placed partition's view, which has no typical
+corner, and stopped with an error in those three checks.
+
 2 Stages
 ========
 
